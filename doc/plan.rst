@@ -1,0 +1,321 @@
+Design plan
+===========
+
+Dividend-IOPMP is built as two levels in ASAP7. The top ``iopmp`` holds the
+spine, which buffers and arbitrates the four request ports, maps sources to
+domains, computes each burst's range and merges the results. Eight instances
+of the hardened partition ``iopmp_slice`` (``u_slice_0`` to ``u_slice_7``)
+each hold 16 of every domain's 128 entries in four pipelined stages. The main
+clock ``clk`` runs at 1,067 MHz (period 937 ps) and the register ring clock
+``ring_clk`` at 100 MHz, asynchronous to it. What is seen at the ports is given
+in the interface document. This document gives the structure that produces
+it, the floorplan and the clocking.
+
+Pipeline
+--------
+
+Edges are counted from the edge that accepts a request (edge 0). With
+``STAGES`` stages a slice adds ``STAGES + 1`` edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Captured
+   * - 0
+     - port buffer, two entries a port, ``reqN_ready`` from a register
+   * - 1
+     - issue register: the round-robin winner among the four port buffers and
+       the sequencer's slot
+   * - 2
+     - broadcast registers in the south block: domain from the source table,
+       first and last granule from the range unit; one copy per slice pair
+   * - 3
+     - slice input register, after the haul up the spine
+   * - 4 to 7
+     - stage ``s`` SRAM reads the domain's row at edge ``4 + s``
+   * - 5 to 8
+     - raw lane results of stage ``s`` (overlap, cover, permit) and the
+       stage's parity flag at edge ``5 + s``; the lane priority of stage ``s``
+       and the carried result are resolved in the following cycle, beside
+       stage ``s + 1``'s compare
+   * - 8
+     - slice output register: carried result of stages 0 to 2, raw lanes of
+       stage 3, the head and tail bits
+   * - 9
+     - spine merge input registers
+   * - 10
+     - response register, after the merge resolves each slice's head entry,
+       stage 3's lanes and the slice priority
+
+The initiator samples the response at edge 11. The latency is
+``STAGES + 7`` = 11 edges against the bound of ``STAGES + 8`` = 12. The tag,
+port and spine-level fault of each check stay in the spine in a delay line of
+the fixed latency.
+
+Slots
+^^^^^
+
+Every cycle the issue register holds one slot, which travels down the pipeline
+to every slice. A slot is a check, or one of the sequencer's kinds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Effect in the slices
+   * - check
+     - every stage reads the domain's row and compares the burst
+   * - probe
+     - the stage that holds the entry reads the row, and the owning slice
+       returns the entry on ``result_entry``
+   * - read
+     - first of a read-modify-write pair: the target stage reads the row
+   * - write
+     - second of the pair, one cycle behind the read: the target stage writes
+       back the row it just read, with the new entry merged into its lane
+   * - fill
+     - walk: every stage of every slice writes the row with the slot's entry in
+       all four lanes, because the read data is undefined at power-up
+   * - source
+     - writes a source table row at the issue register; no effect in the slices
+
+A probe and a read are the same operation in the slice (``OP_READ``). The
+read-modify-write keeps all four lanes of the row because the SRAMs have no
+write mask. The pair is never split, because the sequencer owns every slot
+while it holds the ports.
+
+Slice ports
+^^^^^^^^^^^
+
+Every slice input is registered at the slice input register and every output
+comes from the slice output register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Description
+   * - ``clk``
+     - 1
+     - in
+     - main clock
+   * - ``reset``
+     - 1
+     - in
+     - synchronous reset, active high, from the spine's main reset
+   * - ``check_valid``
+     - 1
+     - in
+     - the slot is a check
+   * - ``check_domain``
+     - 6
+     - in
+     - the row of every slot
+   * - ``check_first``
+     - 46
+     - in
+     - first granule ``F``
+   * - ``check_last``
+     - 46
+     - in
+     - last granule ``L``
+   * - ``check_write``
+     - 1
+     - in
+     - burst direction
+   * - ``entry_op``
+     - 2
+     - in
+     - ``OP_NONE``, ``OP_READ``, ``OP_WRITE``, ``OP_FILL``, driven for each
+       slice on its own (only the owning slice sees a read or a write)
+   * - ``entry_index``
+     - 4
+     - in
+     - entry in the slice: stage in bits 3:2, lane in bits 1:0
+   * - ``entry_data``
+     - 64
+     - in
+     - the new entry in its stored form (with ``lock_copy``, ``nonempty`` and
+       ``parity``)
+   * - ``result_valid``
+     - 1
+     - out
+     - the check result below is valid
+   * - ``result_head``
+     - 6
+     - out
+     - entry ``16k``: ``{tor, first_below, last_below, overlap, cover,
+       permit}``
+   * - ``result_carry``
+     - 3
+     - out
+     - ``{overlap, cover, permit}`` of the lowest overlapping entry among
+       entries ``16k+1`` to ``16k+11``
+   * - ``result_lanes``
+     - 12
+     - out
+     - raw lanes of stage 3, lane ``j`` in bits ``3j+2:3j`` as
+       ``{overlap, cover, permit}``
+   * - ``result_parity``
+     - 1
+     - out
+     - a parity error in any of the slice's 16 entries of the row
+   * - ``result_tail``
+     - 2
+     - out
+     - entry ``16k+15``: ``{first_below, last_below}``
+   * - ``result_entry_valid``
+     - 1
+     - out
+     - a probe result
+   * - ``result_entry``
+     - 64
+     - out
+     - the entry that an ``OP_READ`` slot read
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1
+     - in, in, out
+     - one scan chain
+
+``first_below`` is ``F < addr`` and ``last_below`` is ``L < addr``, on the
+unmasked ``addr`` field. ``tor`` is 1 for a TOR entry whose ``nonempty`` bit
+is 1, and ``overlap`` and ``cover`` of the head are valid for NA4 and NAPOT
+only. ``permit`` is ``w`` for a write burst and ``r`` for a read burst. A
+lane with a parity error reports no overlap. The spine resolves the head of
+slice ``k`` from the tail of slice ``k - 1`` (slice 0 uses base 0):
+``overlap = F < top and not L < base`` and ``cover = not F < base and
+L < top``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Level
+     - Function
+   * - ``iopmp``
+     - top
+     - spine and the eight slices
+   * - ``iopmp_port_buffer``
+     - spine
+     - two-entry buffer of one request port, registered ready
+   * - ``iopmp_arbiter``
+     - spine
+     - round-robin issue among ports and the sequencer, port hold
+   * - ``iopmp_range``
+     - spine
+     - first and last granule, illegal burst
+   * - ``iopmp_source_table``
+     - spine
+     - 256 source rows, clock-gated, cleared by reset
+   * - ``iopmp_merge``
+     - spine
+     - slice results to response, probe results to the sequencer
+   * - ``iopmp_sequencer``
+     - spine
+     - ring accesses on the main side: probes, lock rule, range-nonempty
+       bits, read-modify-write pairs, source writes, post-reset walk
+   * - ``iopmp_ring_node``
+     - spine
+     - ring port on ``ring_clk``, request side of the handshake, ``STATUS``
+   * - ``iopmp_ring_main``
+     - spine
+     - main side of the handshake
+   * - ``iopmp_sync``
+     - both
+     - synchronizer wrapper
+   * - ``iopmp_clock_gate``
+     - both
+     - clock gate wrapper around the ASAP7 ICG, test enable on ``scan_en``
+   * - ``iopmp_slice``
+     - slice
+     - input register, stages, output register
+   * - ``iopmp_stage``
+     - slice
+     - one SRAM, four lane compares, raw lane registers, carry resolution
+   * - ``iopmp_sram``
+     - slice
+     - wrapper of ``fakeram7_64x256``
+
+Instance names that the testbench relies on: ``u_slice_k`` in the top, and
+``g_stage[s].u_stage.u_sram.u_ram`` inside a slice.
+
+Ring handshake
+^^^^^^^^^^^^^^
+
+An access crosses from ``ring_clk`` to ``clk`` by a toggle handshake. The ring
+node holds the payload stable, flips its request toggle and waits. The main
+side sees the synchronized toggle differ from its acknowledge toggle, captures
+the payload and hands it to the sequencer. When the sequencer is done, the
+main side holds the result, flips its acknowledge toggle, and the ring node
+captures the result when it sees the synchronized acknowledge.
+
+Each reset is synchronized into both domains. Both sides of the handshake are
+held clear while either reset is active, because clearing one toggle alone
+makes a false request or acknowledge. The main side clears within four cycles
+of ``clk`` and the ring side within four cycles of ``ring_clk``, so a cleared
+acknowledge toggle could reach the ring side before its own reset does. The
+acknowledge therefore passes three synchronizer stages against two for the
+resets. A ring reset never aborts an access that the main side has captured:
+the sequencer finishes it and its result is discarded, and the main side takes
+no new request until the sequencer is idle. A main reset clears the sequencer,
+and the ring node answers the outstanding access with one error.
+
+Sequencer
+^^^^^^^^^
+
+An entry write to entry ``i`` of domain ``d`` runs in these steps.
+
+1. Probe entries ``i - 1``, ``i`` and ``i + 1`` (those that exist) and wait
+   for their results.
+2. Apply the lock rule of the interface document. A refused write ends with an
+   error.
+3. Compute ``nonempty`` of entry ``i`` (``addr[i-1] < new addr``, or
+   ``new addr != 0`` for entry 0) and of entry ``i + 1``
+   (``new addr < addr[i+1]``).
+4. Raise the port hold. Once the buffered requests have issued, issue the read
+   and write slots for entry ``i``, and, if entry ``i + 1``'s ``nonempty``
+   changes, a second pair for entry ``i + 1`` with ``nonempty`` and
+   ``parity`` flipped in its probed value. Drop the hold and answer.
+
+A source write raises the hold and issues one source slot. A read of an entry
+issues one probe. A read of a source row reads the table directly.
+
+Floorplan
+---------
+
+Slice
+^^^^^
+
+The outline is a 1.5:1 rectangle with its short edge on the spine. The four
+SRAMs stand in two columns of two, flush with the north and south core edges,
+pins facing west. Stages 0 and 1 are in the column nearer the spine, stages 2
+and 3 flush with the east edge. The input, output and merge registers sit near
+the west edge, where every wide port is placed in the spine's bus order.
+Routing and power use M1 to M6.
+
+Top
+^^^
+
+The spine is a vertical strip between two columns of four slices. West slices
+are mirrored about the vertical axis, so every slice's pin edge faces the
+spine. Channels between slices are 12 um at most. A south block below pair 0
+holds the port buffers, arbiter, source table, range unit, broadcast
+registers, ring node, sequencer, merge and response registers. The fabric's
+buses and the ring enter on the south edge, centred on the spine. Top signals
+use M2 to M7, power M8 and M9.
+
+Clocking
+--------
+
+The root is the ``clk`` pin at the south edge on the spine's axis. The top tree
+is a trunk up the spine with a split to four pair taps, each driving the two
+slices' ``clk`` pins. Every flop and SRAM clock pin at both levels aims at one
+arrival. Inside the slice, the SRAM clock pins are balanced with the flops on
+their own branch. The limits are 595 ps of insertion delay at every sink,
+100 ps of skew across both levels and 80 ps inside a slice.
