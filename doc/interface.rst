@@ -350,7 +350,9 @@ Every access taken by the block receives exactly one response, in order. At
 most one access may be outstanding: the station sends the next access only
 after the response to the previous one. An access that arrives while one is
 outstanding is ignored, gets no response and sets the sticky ``overrun`` bit
-of the status register. ``ring_out_valid`` and ``ring_out_error`` are 0 and
+of the status register. An access stops being outstanding at the edge at
+which its response is presented, so one that arrives at that same edge still
+sets ``overrun``. ``ring_out_valid`` and ``ring_out_error`` are 0 and
 ``ring_out_data`` is 0 when no response is presented.
 
 Register map
@@ -404,13 +406,15 @@ stays in place. Writes to ``SOURCE`` are never refused.
 Ordering
 ^^^^^^^^
 
-A ring write takes effect for checking at one point, its commit. Every request
-accepted before the cycle in which all ``reqN_ready`` fall for that write is
-checked against the old contents. Every request accepted after that cycle is
-checked against the new contents, including both entries that an entry write
-may change. Between the fall of ``reqN_ready`` and the commit, no request is
-accepted. The commit comes at most 16 cycles of ``clk`` after ``reqN_ready``
-falls, plus one cycle for each request that was already buffered.
+A ring write takes effect for checking at one point, its commit, which lies
+between the edge at which the access arrives on ``ring_in`` and the edge at
+which its response leaves on ``ring_out``. Every request accepted before the
+commit is checked against the old contents, and every request accepted after
+it against the new contents, including both entries that an entry write may
+change. A refused write has no commit. The block achieves this by holding
+every ``reqN_ready`` at 0 from shortly before the commit until just after it,
+so no request is accepted in between; the hold lasts at most 16 cycles of
+``clk`` plus one for each request that was already buffered.
 
 A read of an entry or a source row returns the contents as of a point between
 the access and its response, and a check and a read in flight together are free
@@ -433,19 +437,22 @@ is in reset or in the walk receives an error response and changes nothing.
 Resets
 ------
 
-Each reset must be held low for at least 60 ns, which covers five cycles of
-``ring_clk`` and eight of ``clk`` at their nominal periods, while both clocks
-run. Either reset may rise or fall at any time relative to either clock, and
+Each reset must be held low for at least 60 ns, which is six cycles of
+``ring_clk`` at its nominal period, while both clocks run. The logic needs
+about four cycles of ``ring_clk`` and two of ``clk`` to clear both sides of
+the ring handshake. Either reset may rise or fall at any time relative to either clock, and
 both may be asserted together.
 
 Main reset alone (``rst_n``)
-  Requests that were accepted and not yet answered are dropped without a
-  response. Every ``reqN_ready`` and ``rspN_valid`` is 0 from the fourth rising
-  edge of ``clk`` after ``rst_n`` falls until the walk ends. All entries and
-  source rows are cleared by the walk. A ring access outstanding when ``rst_n``
-  falls, or one that arrives while the main domain is in reset or in the walk,
-  receives exactly one response, with ``ring_out_error`` at 1. The ring side
-  keeps its ``overrun`` bit.
+  Every ``reqN_ready`` and ``rspN_valid`` is 0 from the fourth rising edge of
+  ``clk`` after ``rst_n`` falls until the walk ends. Responses that leave
+  before that edge are correct ones, in order; every other request that was
+  accepted before the reset gets no response. All entries and source rows are
+  cleared. A ring access outstanding when ``rst_n`` falls receives exactly one
+  response: its normal one if the main side finished it before the reset
+  reached it, else an error. One that arrives while the main domain is in
+  reset or in the walk receives an error response. The ring side keeps its
+  ``overrun`` bit.
 
 Ring reset alone (``ring_rst_n``)
   The ring side stops, and no response leaves it from the fourth rising edge
@@ -453,9 +460,10 @@ Ring reset alone (``ring_rst_n``)
   entries and source rows keep their contents. A ring access that the main side
   has already taken is finished in full (all its pairs are issued and its
   ordering holds), and its response is discarded. The ``overrun`` bit is
-  cleared. The ring side takes accesses again from the fourth rising edge of
-  ``ring_clk`` after ``ring_rst_n`` rises. ``ring_in_valid`` is ignored before
-  that, with no response and no ``overrun``. If the main side is still
+  cleared. After ``ring_rst_n`` rises, ``ring_in_valid`` is ignored at the
+  first two rising edges of ``ring_clk``, with no response and no
+  ``overrun``. It may be taken at the third and is always taken from the
+  fourth. If the main side is still
   finishing the earlier access, the new one waits for it, and its response
   comes later than usual.
 

@@ -226,6 +226,9 @@ Units
    * - ``iopmp_ring_main``
      - spine
      - main side of the handshake
+   * - ``iopmp_reset_sync``
+     - spine
+     - both reset pins synchronized into both clocks
    * - ``iopmp_sync``
      - both
      - synchronizer wrapper
@@ -244,6 +247,109 @@ Units
 
 Instance names that the testbench relies on: ``u_slice_k`` in the top, and
 ``g_stage[s].u_stage.u_sram.u_ram`` inside a slice.
+
+Spine unit ports
+^^^^^^^^^^^^^^^^
+
+Resets inside the spine are synchronous and active high. ``iopmp_reset_sync``
+turns the two reset pins into four: ``main_reset`` and ``ring_reset_main`` on
+``clk``, ``ring_reset`` and ``main_reset_ring`` on ``ring_clk`` (the first word
+names the reset pin, the last the clock).
+
+.. list-table:: ``iopmp_sequencer`` (``clk``)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``, ``reset``
+     - in
+     - ``reset`` is ``main_reset``
+   * - ``access_valid``, ``access_write``, ``access_addr[15:0]``,
+       ``access_data[63:0]``
+     - in
+     - a ring access from ``iopmp_ring_main``: ``access_valid`` is a
+       one-cycle pulse, the payload stays in its capture registers until
+       ``access_done``
+   * - ``access_done``, ``access_error``, ``access_rdata[63:0]``
+     - out
+     - its answer: ``access_done`` is a one-cycle pulse, ``access_error``
+       and ``access_rdata`` hold until the next access, and
+       ``iopmp_ring_main`` passes them to the ring node unregistered
+   * - ``slot_valid``, ``slot_kind[2:0]``, ``slot_domain[5:0]``,
+       ``slot_index[7:0]``, ``slot_data[63:0]``, ``slot_source[7:0]``
+     - out
+     - a slot to issue (``KIND_PROBE``, ``KIND_READ``, ``KIND_WRITE``,
+       ``KIND_FILL``, ``KIND_SOURCE``); held until ``slot_issue``
+   * - ``slot_hold``
+     - out
+     - hold every request port not ready and drain the port buffers
+   * - ``slot_issue``
+     - in
+     - the slot entered the issue register at this edge
+   * - ``probe_valid``, ``probe_data[63:0]``
+     - in
+     - probe results, in the order of the probe slots
+   * - ``source_read_index[7:0]``, ``source_read_row[6:0]``
+     - out, in
+     - direct read of a source row (``{valid, domain}``), combinational
+   * - ``main_ready``
+     - out
+     - the walk has ended; request ports may be ready
+
+``slot_index`` is the entry number in the domain (0 to 127). ``slot_data``
+is the stored form of the entry for ``KIND_WRITE`` and ``KIND_FILL``, and
+``{valid, domain}`` in bits 6:0 for ``KIND_SOURCE`` (with ``slot_source``).
+Under ``slot_hold`` the arbiter issues the buffered requests first and then
+takes the sequencer's slot in every cycle in which it is valid, so a read and
+its write issue in consecutive cycles.
+
+.. list-table:: ``iopmp_ring_main`` (``clk``)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``, ``main_reset``, ``ring_reset_main``
+     - in
+     - clock and resets
+   * - ``request_toggle``, ``request_write``, ``request_addr[15:0]``,
+       ``request_data[63:0]``
+     - in
+     - from ``iopmp_ring_node``, on ``ring_clk``; the toggle is synchronized
+       inside, the payload is stable while a request is open
+   * - ``ack_toggle``, ``ack_error``, ``ack_data[63:0]``
+     - out
+     - to ``iopmp_ring_node``, stable while the acknowledge is open
+   * - ``access_*``
+     - out, in
+     - to and from ``iopmp_sequencer``
+
+.. list-table:: ``iopmp_ring_node`` (``ring_clk``)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``ring_clk``, ``ring_reset``, ``main_reset_ring``
+     - in
+     - clock and resets
+   * - ``ring_in_*``, ``ring_out_*``
+     - in, out
+     - the top's ring ports
+   * - ``request_*``
+     - out
+     - to ``iopmp_ring_main``
+   * - ``ack_toggle``, ``ack_error``, ``ack_data[63:0]``
+     - in
+     - from ``iopmp_ring_main``; the toggle passes three synchronizer stages
+   * - ``main_ready``
+     - in
+     - from ``iopmp_sequencer`` on ``clk``, synchronized inside
+
+Every ``iopmp_sync`` is instantiated inside these units. ``iopmp_reset_sync``
+has ports ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n`` and the four
+resets.
 
 Ring handshake
 ^^^^^^^^^^^^^^

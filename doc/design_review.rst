@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case,
+and the plan was changed before the RTL was written. A second reading of the
+plan against the requirements added S1 and S2. The last column names the
+testbench run (``+test=...``) or the flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A write at 0x1000_0004, size 5, len 1 ends at 0x1000_003F, but the
+       unaligned sum gives 0x1000_0043 and faults as partial. A WRAP burst at
+       0x8000_1030 (len 3, size 4) was checked from its address upward, so the
+       bytes below it went unchecked. 0xFFFF_FFFF_FFFC with size 3 and len 0
+       faulted at the top of the space.
+     - high
+     - The requests carry AxBURST. The range starts at the address aligned
+       down to the beat size, INCR ends at that plus the burst length, WRAP
+       covers its wrap block and FIXED one beat. The end-of-space fault comes
+       from the aligned sum's carry.
+     - ``directed``, ``random``
+   * - R2
+     - The source table rows are clock-gated by their write enables and use
+       synchronous reset, so a row that is not written gets no clock during
+       reset. After ``rst_n`` alone a source keeps its old domain.
+     - high
+     - The reset is ORed into the enable of every row's clock gate.
+     - ``reset_main``, ``reset_both``; gate-level runs from random and
+       all-ones starts
+   * - R3
+     - After a ring write both toggles are 1. ``rst_n`` alone clears the
+       acknowledge toggle, the main side sees a new request and repeats the
+       write. ``ring_rst_n`` alone clears the request toggle and starts an
+       access nobody sent.
+     - high
+     - Each reset is synchronized into both domains and both sides of the
+       handshake are cleared while either is active. The acknowledge passes
+       three synchronizer stages against two on the resets. An access that a
+       main reset cuts short gets exactly one error. Each reset's minimum
+       length covers the other domain's synchronizer.
+     - ``reset_main``, ``reset_ring``, ``reset_both`` (ring responses counted
+       against accesses)
+   * - R4
+     - SRAM read (240 ps derated), NAPOT mask, masked 46-bit compare, cover
+       and mode select, and the four-lane priority with the carried result
+       come to 16 to 20 levels against about 600 ps.
+     - high
+     - Each stage registers only raw lane results. The lane priority and the
+       carried result are resolved in the next cycle, beside the next stage's
+       compare. Stage 3's raw lanes are resolved in the spine merge.
+     - placed slow-corner timing of the slice, worst path per stage in the
+       run record
+   * - R5
+     - Issue register to output, the 256-row table read and 400 um of spine
+       wire to pair 3 come to about 975 ps against 937 ps.
+     - medium
+     - The broadcast registers, one copy per pair, sit in the south block
+       beside the table and range unit. The next cycle carries the haul to
+       the slice input registers.
+     - placed top timing to each pair's slice inputs; flat timing
+   * - R6
+     - Entry 15 holds 0x2000 and entry 16 is TOR at 0x2000 (empty). A 32-byte
+       burst at 0x1FF0 gives entry 16 the same comparison bits as a burst
+       that contains a real range, so it faults as partial instead of
+       matching entry 17.
+     - medium
+     - Each entry carries a range-nonempty bit kept by hardware. A write to
+       entry ``i`` sets the bits of ``i`` and ``i+1`` and rewrites entry
+       ``i+1``'s row under the same port hold when its bit changes.
+     - ``directed`` (inside a row, across stages and slices), ``ordering``
+   * - R7
+     - A walk slot has no read before it, so three lanes of every row got
+       undefined data at power-up, possibly a valid read-write NAPOT entry.
+     - medium
+     - A fill select puts the slot's cleared entry into all four lanes.
+     - ``reset_main``; gate-level runs from random and all-ones SRAM
+       contents
+   * - R8
+     - A locked entry takes an upset that clears its lock bit. A ring write
+       then passes the lock test and stores a new entry with good parity.
+     - medium
+     - A second lock copy. An entry with a parity error counts as locked if
+       either copy is set.
+     - ``ordering`` (upset through the SRAM model, then a refused write)
+   * - S1
+     - Entry 5 is a locked TOR entry above an OFF entry 4. An upset turns
+       entry 5's mode to OFF, so a write to entry 4 passes the lock rule.
+       Entry 5's range-nonempty bit changes and the rewrite regenerates its
+       parity, hiding the error and dropping the locked denial.
+     - high
+     - Entry ``i+1`` with a parity error and either lock copy set counts as
+       locked TOR. When hardware changes only the range-nonempty bit, it
+       flips the stored parity bit with it, so an existing error stays.
+     - ``ordering``
+   * - S2
+     - ``ring_rst_n`` reaches the main side after the first pair of an entry
+       write has issued. Clearing the sequencer leaves entry ``i+1``'s
+       range-nonempty bit stale; letting it run on acknowledges after the
+       clear, and the next access takes the old completion.
+     - medium
+     - A ring reset never aborts an access that the main side has captured.
+       It finishes all its pairs, its acknowledge is discarded, and the main
+       side takes no new request until then.
+     - ``reset_ring`` (a reset in every ring cycle of an entry write)
