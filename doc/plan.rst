@@ -213,6 +213,14 @@ Units
    * - ``iopmp_source_table``
      - spine
      - 256 source rows, clock-gated, cleared by reset
+   * - ``iopmp_broadcast``
+     - spine
+     - broadcast registers of one slice pair (pair ``p`` drives slices ``2p``
+       and ``2p + 1``)
+   * - ``iopmp_delay_line``
+     - spine
+     - valid, probe flag, port, tag and spine fault of each slot, from the
+       issue register to the response register
    * - ``iopmp_merge``
      - spine
      - slice results to response, probe results to the sequencer
@@ -238,9 +246,17 @@ Units
    * - ``iopmp_slice``
      - slice
      - input register, stages, output register
+   * - ``iopmp_slot``
+     - slice
+     - slot register, used as the input register and as each stage's
+       compare register
    * - ``iopmp_stage``
      - slice
-     - one SRAM, four lane compares, raw lane registers, carry resolution
+     - one SRAM, four lane compares, raw lane registers, carry resolution;
+       the last stage's result registers are the slice output register
+   * - ``iopmp_lane``
+     - slice
+     - compare of one entry against the burst, with a log-depth NAPOT mask
    * - ``iopmp_sram``
      - slice
      - wrapper of ``fakeram7_64x256``
