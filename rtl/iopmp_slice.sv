@@ -41,6 +41,7 @@ module iopmp_slice
   logic [STAGES:0] parity;
   logic [STAGES:0][HEAD_W-1:0] head;
   logic entry_clk;
+  logic entry_read;
 
   // input register
   iopmp_slot u_input (
@@ -121,19 +122,21 @@ module iopmp_slice
   assign result_parity = parity[STAGES];
   assign result_tail = tail[STAGES];
 
+  assign entry_read = slot_op[STAGES] == OP_READ;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       result_valid <= 1'b0;
       result_entry_valid <= 1'b0;
     end else begin
       result_valid <= slot_check[STAGES];
-      result_entry_valid <= slot_op[STAGES] == OP_READ;
+      result_entry_valid <= entry_read;
     end
   end
 
   iopmp_clock_gate u_entry_gate (
     .clk(clk),
-    .enable(slot_op[STAGES] == OP_READ),
+    .enable(entry_read),
     .scan_en(scan_en),
     .gated_clk(entry_clk)
   );

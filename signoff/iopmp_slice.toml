@@ -1,0 +1,25 @@
+include = "signoff/iopmp_slice.limits.toml"
+design = "designs/iopmp_slice.json"
+
+[files]
+synth = "build/flow/iopmp_slice/results/1_synth.v"
+odb = "build/flow/iopmp_slice/results/6_final.odb"
+gds = "build/flow/iopmp_slice/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iopmp_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iopmp_slice.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/iopmp_upset_pkg.sv", "model/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops and chains are stitched after synthesis; the RTL ties scan_out low"
