@@ -35,3 +35,10 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both reset pins are asynchronous and enter two-flop synchronizers in each clock"
+
+# scan ports are idle in the functional mode; they keep half the period as in shift
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]

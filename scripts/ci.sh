@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+
+# function checks of both levels, beside the slice flow
+signoff run signoff/iopmp_slice.toml --only lock,design,bench,mutants --out build/signoff/ci-slice -j 4 \
+  > "$logs/slice-function.log" 2>&1 &
+slice_function=$!
+signoff run signoff/iopmp.toml --only lock,design,bench,mutants --out build/signoff/ci-top -j 5 \
+  > "$logs/top-function.log" 2>&1 &
+top_function=$!
+
+# slice through global placement, then its placed floorplan and the top's synthesis
+flow=0
+make ci-place > "$logs/flow.log" 2>&1 || flow=1
+if [ $flow -eq 0 ]; then
+  make check-floorplan check-floorplan-bad synth-top >> "$logs/flow.log" 2>&1 || flow=1
+fi
+
+# constraints of every level before routing
+early=0
+if [ $flow -eq 0 ]; then
+  signoff run signoff/iopmp_slice.toml --early build/flow/iopmp_slice/results/3_3_place_gp.odb \
+    --out build/signoff/ci-slice-early -j 4 > "$logs/slice-early.log" 2>&1 || early=1
+  signoff run signoff/iopmp.toml --early build/flow/iopmp/results/1_2_yosys.v \
+    --out build/signoff/ci-top-early -j 4 > "$logs/top-early.log" 2>&1 || early=1
+else
+  early=1
+fi
+
+wait $slice_function
+slice_status=$?
+wait $top_function
+top_status=$?
+
+for log in "$logs"/*-function.log "$logs"/*-early.log; do
+  [ -f "$log" ] && { echo "== $log"; grep -E "^(PASS|FAIL|OPEN|SIGNOFF)|^ +fail" "$log"; }
+done
+echo "== flow"
+grep -E "^(CHECK|FAIL|PASS)|check_floorplan|Error|ERROR" "$logs/flow.log" | tail -40
+
+status=0
+[ $slice_status -eq 0 ] || { echo "slice function checks failed"; status=1; }
+[ $top_status -eq 0 ] || { echo "top function checks failed"; status=1; }
+[ $flow -eq 0 ] || { echo "flow through placement failed; see $logs/flow.log"; tail -30 "$logs/flow.log"; status=1; }
+[ $early -eq 0 ] || { echo "early sign-off failed"; status=1; }
+exit $status
