@@ -1,0 +1,144 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD ?= $(ROOT)/build/flow
+VARIANT ?= base
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# the platform overwrites DONT_USE_CELLS, so the flop without a scan twin is barred on the command line
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# each block keeps its results, logs, reports, views and stage keys in one folder, the variant's name appended
+block_dir = $(BUILD)/$(1)$(if $(filter base,$(VARIANT)),,-$(VARIANT))
+orfs_dirs = WORK_HOME=$(call block_dir,$(1)) RESULTS_DIR=$(call block_dir,$(1))/results LOG_DIR=$(call block_dir,$(1))/logs \
+  REPORTS_DIR=$(call block_dir,$(1))/reports OBJECTS_DIR=$(call block_dir,$(1))/objects VIEWS_DIR=$(call block_dir,$(1))/views
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=$(VARIANT) NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE)'
+
+SLICE_SOURCES ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
+SLICE_DIR = $(call block_dir,iopmp_slice)
+SLICE = $(ORFS) $(call orfs_dirs,iopmp_slice) DESIGN_CONFIG=$(ROOT)/flow/iopmp_slice/config.mk VERILOG_FILES='$(SLICE_SOURCES)'
+SLICE_LOGS = $(SLICE_DIR)/logs
+SLICE_KEYS = $(SLICE_DIR)/keys
+
+# the top reads the hardened slice from its abstract, not from its RTL
+TOP_SOURCES ?= $(filter-out %/iopmp_slice.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+TOP_DIR = $(call block_dir,iopmp)
+TOP = $(ORFS) $(call orfs_dirs,iopmp) DESIGN_CONFIG=$(ROOT)/flow/iopmp/config.mk VERILOG_FILES='$(TOP_SOURCES)' \
+  SLICE_VIEWS=$(SLICE_DIR)/views
+TOP_KEYS = $(TOP_DIR)/keys
+
+COMMON = $(ROOT)/flow/common/platform.mk $(ROOT)/flow/common/parasitics.tcl $(ROOT)/flow/common/connect.tcl
+
+.PHONY: ci synth-slice place-slice ci-place check-floorplan check-floorplan-bad views-slice synth-top place-top FORCE
+
+# a key file changes only with the content of the stage's inputs, so a stage reruns on content and never on dates
+define stage_key
+	@mkdir -p $(@D)
+	@{ $(foreach file,$(1),echo '$(subst $(ROOT)/,,$(file))'; cat '$(file)';) echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage key $(notdir $@) changed"; fi
+endef
+
+$(SLICE_KEYS)/synth.key: FORCE
+	$(call stage_key,$(SLICE_SOURCES) $(ROOT)/constraints/iopmp_slice.sdc $(ROOT)/flow/iopmp_slice/config.mk $(COMMON),$(DONT_USE))
+
+$(SLICE_KEYS)/floorplan.key: $(SLICE_KEYS)/synth.key FORCE
+	$(call stage_key,$< $(addprefix $(ROOT)/flow/iopmp_slice/,outline.tcl floorplan.tcl pdn.tcl setup.tcl))
+
+$(SLICE_KEYS)/place.key: $(SLICE_KEYS)/floorplan.key FORCE
+	$(call stage_key,$<)
+
+$(SLICE_KEYS)/detail.key: $(SLICE_KEYS)/place.key FORCE
+	$(call stage_key,$<)
+
+$(SLICE_KEYS)/views.key: $(SLICE_KEYS)/detail.key FORCE
+	$(call stage_key,$< $(ROOT)/flow/common/views.tcl)
+
+# slice stages
+
+$(SLICE_KEYS)/synth.done: $(SLICE_KEYS)/synth.key
+	$(SLICE) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(SLICE_KEYS)/floorplan.done: $(SLICE_KEYS)/floorplan.key $(SLICE_KEYS)/synth.done
+	$(SLICE) do-floorplan
+	touch $@
+
+$(SLICE_KEYS)/place.done: $(SLICE_KEYS)/place.key $(SLICE_KEYS)/floorplan.done
+	$(SLICE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(SLICE_KEYS)/detail.done: $(SLICE_KEYS)/detail.key $(SLICE_KEYS)/place.done
+	$(SLICE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# views of the placed slice, one corner a session
+$(SLICE_KEYS)/views.done: $(SLICE_KEYS)/views.key $(SLICE_KEYS)/detail.done
+	$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_lef VIEW=lef
+	$(foreach corner,slow fast typical,$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
+	  VIEW=$(corner) CORNERS=$(corner) WRITE_VIEWS=1 &&) true
+	touch $@
+
+synth-slice: $(SLICE_KEYS)/synth.done
+	@grep -E "^ +[0-9]+ +[0-9.E+-]* *cells$$|Chip area" $(SLICE_DIR)/reports/synth_stat.txt | tail -2
+
+place-slice: $(SLICE_KEYS)/detail.done
+	$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report REPORT_DB=3_place.odb
+
+ci-place: $(SLICE_KEYS)/place.done
+	$(foreach mode,flow func shift,$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=ci_$(mode) \
+	  CHECK_DB=3_3_place_gp.odb CHECK_MODE=$(mode) &&) true
+
+check-floorplan: $(SLICE_KEYS)/detail.done
+	$(SLICE) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=3_place.odb
+
+# the check must refuse a copy of the placed slice with one SRAM moved
+check-floorplan-bad: $(SLICE_KEYS)/detail.done
+	@if $(SLICE) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	  CHECK_DB=3_place.odb CHECK_CASE=$(SLICE_DIR)/cases/moved_sram.odb; then \
+	  echo "check_floorplan passed a moved SRAM"; exit 1; \
+	else \
+	  grep -q "FAIL sram" $(SLICE_LOGS)/check_floorplan_bad.log && echo "check_floorplan refused the moved SRAM"; \
+	fi
+
+views-slice: $(SLICE_KEYS)/views.done
+
+# top stages on the slice abstract
+
+$(TOP_KEYS)/synth.key: $(SLICE_KEYS)/views.key FORCE
+	$(call stage_key,$< $(TOP_SOURCES) $(ROOT)/constraints/iopmp.sdc $(ROOT)/flow/iopmp/config.mk $(COMMON),$(DONT_USE))
+
+$(TOP_KEYS)/floorplan.key: $(TOP_KEYS)/synth.key FORCE
+	$(call stage_key,$< $(addprefix $(ROOT)/flow/iopmp/,outline.tcl floorplan.tcl pdn.tcl setup.tcl lift_fence.tcl repair_place.tcl))
+
+$(TOP_KEYS)/place.key: $(TOP_KEYS)/floorplan.key FORCE
+	$(call stage_key,$<)
+
+$(TOP_KEYS)/detail.key: $(TOP_KEYS)/place.key FORCE
+	$(call stage_key,$<)
+
+$(TOP_KEYS)/synth.done: $(TOP_KEYS)/synth.key $(SLICE_KEYS)/views.done
+	$(TOP) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(TOP_KEYS)/floorplan.done: $(TOP_KEYS)/floorplan.key $(TOP_KEYS)/synth.done
+	$(TOP) do-floorplan
+	touch $@
+
+$(TOP_KEYS)/place.done: $(TOP_KEYS)/place.key $(TOP_KEYS)/floorplan.done
+	$(TOP) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(TOP_KEYS)/detail.done: $(TOP_KEYS)/detail.key $(TOP_KEYS)/place.done
+	$(TOP) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+synth-top: $(TOP_KEYS)/synth.done
+	@grep -E "^ +[0-9]+ +[0-9.E+-]* *cells$$|Chip area" $(TOP_DIR)/reports/synth_stat.txt | tail -2
+
+place-top: $(TOP_KEYS)/detail.done
+	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report REPORT_DB=3_place.odb
+
+FORCE:
+
+# the checks that every landing must pass
+ci:
+	scripts/ci.sh

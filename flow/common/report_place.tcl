@@ -1,0 +1,78 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(REPORT_DB)
+read_sdc $::env(BLOCK_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+proc picoseconds {seconds} {
+  format %.1f [sta::time_sta_ui $seconds]
+}
+
+# size
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+set flavours {L 0 R 0 SL 0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+      dict incr flavours $flavour
+    }
+  }
+}
+set core [$block getCoreArea]
+set utilization [expr {100 * ($cell_area + $macro_area) / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]
+utl::info FLW 932 [format "%d cells of %.1f um2, %.1f um2 of macros, %.1f%% of the core" $cells $cell_area $macro_area $utilization]
+utl::info FLW 933 [format "threshold flavours: LVT %.1f%%, RVT %.1f%%, SLVT %.1f%% of cells" \
+  {*}[lmap flavour {L R SL} {expr {100.0 * [dict get $flavours $flavour] / $cells}}]]
+
+# slack at each corner
+# path ends live only until the next search, so their figures are read at once
+proc worst_slack {ends} {
+  picoseconds [tcl::mathfunc::min {*}[lmap end $ends {$end slack}]]
+}
+foreach scene [sta::scenes] {
+  set setup [worst_slack [find_timing_paths -path_delay max -scenes $scene -group_path_count 1]]
+  set hold [worst_slack [find_timing_paths -path_delay min -scenes $scene -group_path_count 1]]
+  set tns [picoseconds [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]]
+  utl::info FLW 930 "$scene: setup WNS $setup ps, TNS $tns ps, hold WNS $hold ps (ideal clocks)"
+}
+
+# worst setup path into each stage at the slow corner, grouped by the register that captures it and by where it starts
+set worst {}
+foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+  set name [get_full_name [$end pin]]
+  set start [[[$end path] start_path] pin]
+  if {[regexp {g_stage\\?\[(\d+)\\?\]} $name -> stage]} {
+    set group "stage $stage"
+  } elseif {[[$end pin] is_top_level_port]} {
+    set group "output ports"
+  } else {
+    set group "registers"
+  }
+  if {[$start is_top_level_port]} {
+    append group " from ports"
+  }
+  if {![dict exists $worst $group]} {
+    dict set worst $group [list [picoseconds [$end slack]] [get_full_name $start] $name [$end pin]]
+  }
+}
+foreach group [lsort [dict keys $worst]] {
+  lassign [dict get $worst $group] slack start name
+  utl::info FLW 931 [format "%-16s %8s ps  %s -> %s" $group $slack $start $name]
+}
+foreach group [lsort [dict keys $worst]] {
+  puts "\nworst path of $group"
+  report_checks -path_delay max -scenes slow -to [lindex [dict get $worst $group] 3] -format full_clock \
+    -fields {fanout capacitance slew} -digits 1
+}

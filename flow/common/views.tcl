@@ -1,0 +1,22 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+
+if {$::env(VIEW) eq "lef"} {
+  read_db $::env(RESULTS_DIR)/3_place.odb
+  file mkdir $::env(VIEWS_DIR)
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+  exit
+}
+
+# one corner in the session, so that the view gets that corner's clock to output
+if {[llength $::env(CORNERS)] != 1 || ![info exists ::env(WRITE_VIEWS)]} {
+  utl::error FLW 950 "a timing view is written with one corner and without port drivers"
+}
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(BLOCK_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+file mkdir $::env(VIEWS_DIR)
+write_timing_model -scene $::env(VIEW) $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$::env(VIEW).lib

@@ -1,0 +1,49 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export PROJECT_ROOT
+export BLOCK_FLOW = $(PROJECT_ROOT)/flow/iopmp
+
+export DESIGN_NAME = iopmp
+export DESIGN_NICKNAME = iopmp
+include $(PROJECT_ROOT)/flow/common/platform.mk
+
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/iopmp.sdc
+export BLOCK_SDC = $(SDC_FILE)
+
+# the slice abstract, from the placed slice
+# the SRAM's view only names its module, since the slice's sources are read with the top's
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/iopmp_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/iopmp_slice_slow.lib $(SRAM_LIB)
+export MACRO_SLOW_LIBS = $(SLICE_VIEWS)/iopmp_slice_slow.lib
+export MACRO_FAST_LIBS = $(SLICE_VIEWS)/iopmp_slice_fast.lib
+export MACRO_TYPICAL_LIBS = $(SLICE_VIEWS)/iopmp_slice_typical.lib
+
+# the four broadcast copies stay apart, one for each slice pair
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# outline from the slice: a south block, the spine between two columns of four slices
+export SPINE_WIDTH_UM = 47.52
+export SOUTH_BLOCK_UM = 64.8
+export CHANNEL_UM = 10.8
+export CORE_MARGIN_UM = 1.08
+export SOUTH_BLOCK_DENSITY = 0.35
+export PRE_FLOORPLAN_TCL = $(BLOCK_FLOW)/outline.tcl
+export FOOTPRINT_TCL = $(BLOCK_FLOW)/floorplan.tcl
+
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
+
+export PLACE_DENSITY = 0.60
+
+# the spine's logic is small and fenced, so wire length alone places it
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/lift_fence.tcl
+export POST_RESIZE_TCL = $(BLOCK_FLOW)/repair_place.tcl
