@@ -386,6 +386,7 @@ module iopmp
   logic [SLICES-1:0][1:0]                  entry_op;
   logic [PAIRS-1:0][SLICE_INDEX_W-1:0]     entry_index;
   logic [PAIRS-1:0][ENTRY_W-1:0]           entry_data;
+  logic [PAIRS-1:0]                        slice_reset;
 
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
     iopmp_broadcast u_broadcast (
@@ -408,7 +409,8 @@ module iopmp
       .check_write  (check_write[pair]),
       .entry_op     (entry_op[2*pair+1:2*pair]),
       .entry_index  (entry_index[pair]),
-      .entry_data   (entry_data[pair])
+      .entry_data   (entry_data[pair]),
+      .slice_reset  (slice_reset[pair])
     );
   end
 
@@ -450,7 +452,7 @@ module iopmp
 
   iopmp_slice u_slice_0 (
     .clk                (clk),
-    .reset              (main_reset),
+    .reset              (slice_reset[0]),
     .check_valid        (check_valid[0]),
     .check_domain       (check_domain[0]),
     .check_first        (check_first[0]),
@@ -474,7 +476,7 @@ module iopmp
 
   iopmp_slice u_slice_1 (
     .clk                (clk),
-    .reset              (main_reset),
+    .reset              (slice_reset[0]),
     .check_valid        (check_valid[0]),
     .check_domain       (check_domain[0]),
     .check_first        (check_first[0]),
@@ -498,7 +500,7 @@ module iopmp
 
   iopmp_slice u_slice_2 (
     .clk                (clk),
-    .reset              (main_reset),
+    .reset              (slice_reset[1]),
     .check_valid        (check_valid[1]),
     .check_domain       (check_domain[1]),
     .check_first        (check_first[1]),
@@ -522,7 +524,7 @@ module iopmp
 
   iopmp_slice u_slice_3 (
     .clk                (clk),
-    .reset              (main_reset),
+    .reset              (slice_reset[1]),
     .check_valid        (check_valid[1]),
     .check_domain       (check_domain[1]),
     .check_first        (check_first[1]),
@@ -546,7 +548,7 @@ module iopmp
 
   iopmp_slice u_slice_4 (
     .clk                (clk),
-    .reset              (main_reset),
+    .reset              (slice_reset[2]),
     .check_valid        (check_valid[2]),
     .check_domain       (check_domain[2]),
     .check_first        (check_first[2]),
@@ -570,7 +572,7 @@ module iopmp
 
   iopmp_slice u_slice_5 (
     .clk                (clk),
-    .reset              (main_reset),
+    .reset              (slice_reset[2]),
     .check_valid        (check_valid[2]),
     .check_domain       (check_domain[2]),
     .check_first        (check_first[2]),
@@ -594,7 +596,7 @@ module iopmp
 
   iopmp_slice u_slice_6 (
     .clk                (clk),
-    .reset              (main_reset),
+    .reset              (slice_reset[3]),
     .check_valid        (check_valid[3]),
     .check_domain       (check_domain[3]),
     .check_first        (check_first[3]),
@@ -618,7 +620,7 @@ module iopmp
 
   iopmp_slice u_slice_7 (
     .clk                (clk),
-    .reset              (main_reset),
+    .reset              (slice_reset[3]),
     .check_valid        (check_valid[3]),
     .check_domain       (check_domain[3]),
     .check_first        (check_first[3]),

@@ -22,7 +22,8 @@ module iopmp_broadcast
   output logic                          check_write,
   output logic [1:0][1:0]               entry_op,
   output logic [SLICE_INDEX_W-1:0]      entry_index,
-  output logic [ENTRY_W-1:0]            entry_data
+  output logic [ENTRY_W-1:0]            entry_data,
+  output logic                          slice_reset
 );
 
   logic entry_enable;
@@ -33,6 +34,11 @@ module iopmp_broadcast
 
   assign entry_enable = op[0] != OP_NONE || op[1] != OP_NONE;
   assign slot_enable = check | entry_enable;
+
+  // the pair's slices take their reset from here, so it climbs the spine in a cycle of its own like the slots
+  always_ff @(posedge clk) begin
+    slice_reset <= reset;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
