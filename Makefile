@@ -13,14 +13,14 @@ orfs_dirs = WORK_HOME=$(call block_dir,$(1)) RESULTS_DIR=$(call block_dir,$(1))/
   REPORTS_DIR=$(call block_dir,$(1))/reports OBJECTS_DIR=$(call block_dir,$(1))/objects VIEWS_DIR=$(call block_dir,$(1))/views
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=$(VARIANT) NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE)'
 
-SLICE_SOURCES ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
+SLICE_SOURCES ?= $(addprefix $(ROOT)/rtl/,iopmp_pkg.sv iopmp_clock_gate.sv iopmp_sram.sv iopmp_lane.sv iopmp_slot.sv iopmp_stage.sv iopmp_slice.sv)
 SLICE_DIR = $(call block_dir,iopmp_slice)
 SLICE = $(ORFS) $(call orfs_dirs,iopmp_slice) DESIGN_CONFIG=$(ROOT)/flow/iopmp_slice/config.mk VERILOG_FILES='$(SLICE_SOURCES)'
 SLICE_LOGS = $(SLICE_DIR)/logs
 SLICE_KEYS = $(SLICE_DIR)/keys
 
 # the top reads the hardened slice from its abstract, not from its RTL
-TOP_SOURCES ?= $(filter-out %/iopmp_slice.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+TOP_SOURCES ?= $(filter-out $(wordlist 3,7,$(SLICE_SOURCES)),$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 TOP_DIR = $(call block_dir,iopmp)
 TOP = $(ORFS) $(call orfs_dirs,iopmp) DESIGN_CONFIG=$(ROOT)/flow/iopmp/config.mk VERILOG_FILES='$(TOP_SOURCES)' \
   SLICE_VIEWS=$(SLICE_DIR)/views

@@ -67,7 +67,9 @@
       "+test=workload +seed=7",
       "+test=reset_main +seed=4",
       "+test=reset_ring +seed=5",
-      "+test=reset_both +seed=6"
+      "+test=reset_both +seed=6",
+      "+test=lanes +seed=8",
+      "+test=tables +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

@@ -432,6 +432,100 @@ registers, ring node, sequencer, merge and response registers. The fabric's
 buses and the ring enter on the south edge, centred on the spine. Top signals
 use M2 to M7, power M8 and M9.
 
+Sizes and margins
+-----------------
+
+Clock and stage budget
+^^^^^^^^^^^^^^^^^^^^^^
+
+The main clock is the LPDDR5X-8533 command clock, 1,067 MHz, so the period is
+937 ps. At the slow corner (SS, 0.63 V, 100 C) a stage's compare cycle starts
+at the SRAM clock pin. The SRAM's clock-to-output is 218 ps in its typical
+view, 240 ps with the 10% derate that a typical-only view carries. Taking off
+28 ps of setup uncertainty and about 30 ps of flop setup leaves about 640 ps,
+or about 610 ps of cell delay once the 5% late derate is applied. That holds
+the masked 46-bit compare, the cover and mode select and the raw lane
+register, but not the four-lane priority as well, which is why the priority is
+resolved a cycle later (review finding R4).
+
+Latency
+^^^^^^^
+
+A check takes one edge each for the port buffer, the issue register, the
+broadcast register and the slice input register, ``STAGES`` edges of SRAM
+reads, one edge for the slice output register, one for the merge input
+register and one for the response register. The initiator samples the
+response one edge later. That is ``STAGES + 7`` = 11 edges against the bound
+of ``STAGES + 8`` = 12.
+
+Stage count
+^^^^^^^^^^^
+
+``STAGES`` was set from the first synthesis of the slice at full size. At four
+stages the slice has 22,547 cells against the planned 21,000. Three stages
+would remove about a quarter of the stage logic and land near 17,000, and five
+would add one and land near 28,000, so four is nearest.
+
+Slice outline
+^^^^^^^^^^^^^
+
+The synthesized slice has 2,417 um2 of cells at the floorplan and four SRAMs of
+33.25 x 46.8 um (6,224 um2). At 54% starting utilization the core needs about
+16,000 um2, which as a 1.5:1 rectangle is about 155 x 103 um. On the
+placement grid the die is 157.248 x 105.840 um (1.486:1) and the starting
+utilization is 53.7%. The 105.840 um west edge faces the spine and takes two
+SRAMs of 46.8 um, stacked, with room for the rows between them.
+
+Top outline
+^^^^^^^^^^^
+
+Two slices of 157.248 um and a spine of 47.52 um give a width of 364.176 um
+with the core margins. Four slices of 105.840 um with three 10.8 um channels
+and a south block of 64.8 um give a height of 522.720 um. The channels are
+under the limit of 12 um.
+
+Port budgets
+^^^^^^^^^^^^
+
+Every slice port is registered on the slice side, so the budgets split each
+cycle between the spine and the slice. The worst of the eight contexts is pair
+3, at the far end of the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Budget outside the slice
+     - Left inside the slice
+     - Measured at the top (placed, slow corner)
+   * - ``check_*``, ``entry_*``, ``reset`` (inputs)
+     - 600 ps max, 0 ps min
+     - 309 ps after uncertainty
+     - 459 ps at pair 3, 245 ps at pair 0
+   * - ``result_*`` (outputs)
+     - 600 ps max, 0 ps min
+     - 309 ps after uncertainty
+     - at least 391 ps of slack to the merge registers
+
+The outside part of an input is the broadcast register's clock-to-output and
+the haul up the spine with its repeaters. A minimum of 0 ps keeps the slice
+safe in every context without counting on the spine's wire delay. In the
+``shift`` mode every slice port has half the 10 ns period. The top's own port
+budgets are the specification's: 375 ps input delay on requests, 420 ps
+output delay on responses and ``reqN_ready``, and half the ring period on ring
+ports, all against the mean clock arrival.
+
+Power and IR drop
+^^^^^^^^^^^^^^^^^
+
+The static IR limit of 3% per rail is shared as 1.0% inside the slice and 2.0%
+at the top, since the two drops add. Each SRAM is taken at 3 mW, 12 mW a
+slice. The slice grid has M1 rails, M5 and M6 straps at a 5.4 um pitch, M5
+straps over the SRAMs, and its supply pins on M6. The top has M7 straps over
+the slices at 10.8 um to reach their M6 pins, and M8 and M9 straps of 1.6 um
+at a 21.6 um pitch. The block is fed from the chip's bumps over it, through
+the M9 straps.
+
 Clocking
 --------
 

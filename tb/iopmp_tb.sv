@@ -46,6 +46,8 @@ package iopmp_tb_pkg;
   localparam real RESET_LENGTH = 60.0;
   localparam longint RING_SETTLE_PS = 35000;
   localparam logic [ADDR_W-1:0] SPACE_TOP = '1;
+  localparam int BLOCK_BITS = $clog2(ENTRIES);
+  localparam int BLOCK_SHIFT = GRANULE_W - BLOCK_BITS;
 
   typedef struct packed {
     request_t request;
@@ -203,6 +205,11 @@ package iopmp_tb_pkg;
     int traffic_focus_pct = 40;
     int programmed_domain [$];
     int programmed_index [$];
+
+    // bursts aimed at single entries
+    logic [SOURCE_W-1:0] aim_sources [$];
+    int aim_port = 0;
+    int sram_id [SLICES][STAGES];
 
     bit recording = 1'b0;
     longint accept_cycles [PORTS][$];
@@ -2088,6 +2095,426 @@ package iopmp_tb_pkg;
       drain();
     endtask
 
+    // one burst over count granules from first, on the ports in turn
+    function void aim_burst(logic [GRANULE_W-1:0] first, longint count);
+      request_t request;
+      int port;
+      if (count < 1 || count > 256 || first > GRANULE_ONES - GRANULE_W'(count - 1)) begin
+        return;
+      end
+      port = aim_port;
+      aim_port = (aim_port + 1) % PORTS;
+      request = '0;
+      request.source = aim_sources[random_below(aim_sources.size())];
+      request.addr = {first, 2'b00};
+      request.size = 3'd2;
+      request.len = 8'(count - 1);
+      request.burst = BURST_INCR;
+      if (count == 1) begin
+        case (random_below(4))
+          0: begin
+            request.burst = BURST_FIXED;
+            request.len = 8'(random64());
+          end
+          1: begin
+            request.size = 3'd0;
+            request.addr[1:0] = 2'(random64());
+          end
+          2: begin
+            request.size = 3'd1;
+            request.addr[1] = random64() & 1;
+          end
+          default: begin
+          end
+        endcase
+      end
+      request.write = random64() & 1;
+      request.tag = next_tag[port];
+      next_tag[port] = next_tag[port] + 1;
+      stimulus[port].push_back(request);
+    endfunction
+
+    function void aim_flips(logic [GRANULE_W-1:0] address);
+      for (int k = 0; k < GRANULE_W; k++) begin
+        aim_burst(address ^ (GRANULE_W'(1) << k), 1);
+      end
+    endfunction
+
+    // each set bit cleared and the next clear bit above it set, so two bits differ in opposite directions
+    function void aim_carries(logic [GRANULE_W-1:0] address);
+      int above;
+      for (int k = 0; k < GRANULE_W - 1; k++) begin
+        if (address[k]) begin
+          above = k + 1;
+          while (above < GRANULE_W && address[above]) begin
+            above++;
+          end
+          if (above < GRANULE_W) begin
+            aim_burst(address ^ (GRANULE_W'(1) << above) ^ (GRANULE_W'(1) << k), 1);
+          end
+        end
+      end
+    endfunction
+
+    // each clear bit set and the next set bit below it cleared
+    function void aim_borrows(logic [GRANULE_W-1:0] address);
+      int below;
+      for (int k = 1; k < GRANULE_W; k++) begin
+        if (!address[k]) begin
+          below = k - 1;
+          while (below >= 0 && !address[below]) begin
+            below--;
+          end
+          if (below >= 0) begin
+            aim_burst(address ^ (GRANULE_W'(1) << k) ^ (GRANULE_W'(1) << below), 1);
+          end
+        end
+      end
+    endfunction
+
+    // both ends of an entry from inside and outside, bursts across each end, and its address with each bit flipped
+    function void aim_entry(int domain, int index);
+      bit has;
+      logic [GRANULE_W-1:0] low;
+      logic [GRANULE_W-1:0] high;
+      logic [GRANULE_W-1:0] address;
+      logic [GRANULE_W-1:0] base;
+      longint span;
+      longint reach;
+      model.granules(domain, index, has, low, high);
+      address = model.entry[domain][index][GRANULE_W-1:0];
+      if (has) begin
+        span = longint'(high - low) + 1;
+        aim_burst(low, 1);
+        aim_burst(high, 1);
+        aim_burst(low, span <= 256 ? span : 1 + random_below(256));
+        reach = span <= 256 ? span : 1 + random_below(256);
+        aim_burst(high - GRANULE_W'(reach - 1), reach);
+        if (low != '0) begin
+          reach = 1 + random_below(128);
+          aim_burst(low - 1, 1);
+          aim_burst(low - 1, 2);
+          aim_burst(low - GRANULE_W'(reach), reach + 1 + random_below(128));
+        end
+        if (high != GRANULE_ONES) begin
+          reach = random_below(128);
+          aim_burst(high + 1, 1);
+          aim_burst(high, 2);
+          aim_burst(high - GRANULE_W'(reach), reach + 2 + random_below(128));
+        end
+      end
+      aim_flips(address);
+
+      // a top of range is also aimed at through its base, the address of the entry before
+      if (model.entry[domain][index][E_MODE_LSB+:2] == MODE_TOR) begin
+        base = index == 0 ? '0 : model.entry[domain][index-1][GRANULE_W-1:0];
+        aim_carries(address);
+        aim_borrows(address);
+        aim_flips(base);
+        aim_carries(base);
+      end
+    endfunction
+
+    function bit all_accepted();
+      for (int port = 0; port < PORTS; port++) begin
+        if (stimulus[port].size() != 0) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    // each position gets a block of its own in the top address bits, so regions of different entries never meet
+    function logic [GRANULE_W-1:0] block_of(int index, int key);
+      return GRANULE_W'((index ^ key) % (1 << BLOCK_BITS)) << BLOCK_SHIFT;
+    endfunction
+
+    function logic [GRANULE_W-1:0] napot_address(logic [GRANULE_W-1:0] block, logic [GRANULE_W-1:0] pattern, int ones);
+      logic [GRANULE_W-1:0] address;
+      address = block | (pattern & ((GRANULE_W'(1) << BLOCK_SHIFT) - 1));
+      address = address & ~((GRANULE_W'(1) << (ones + 1)) - 1);
+      return address | ((GRANULE_W'(1) << ones) - 1);
+    endfunction
+
+    // every position holds a napot region of random size with random address bits above it
+    task napot_sweep(int domain);
+      int key;
+      logic [GRANULE_W-1:0] address;
+      logic [RING_DATA_W-1:0] data;
+      key = random_below(1 << BLOCK_BITS);
+      for (int index = 0; index < ENTRIES; index++) begin
+        address = napot_address(block_of(index, key), GRANULE_W'(random64()), random_below(BLOCK_SHIFT));
+        data = make_entry(MODE_NAPOT, address, chance(50), chance(50), 1'b0);
+        write_entry(domain, index, data);
+        aim_entry(domain, index);
+      end
+    endtask
+
+    task na4_sweep(int domain);
+      int key;
+      logic [GRANULE_W-1:0] offset;
+      key = random_below(1 << BLOCK_BITS);
+      for (int index = 0; index < ENTRIES; index++) begin
+        offset = GRANULE_W'(random64()) & ((GRANULE_W'(1) << BLOCK_SHIFT) - 1);
+        write_entry(domain, index, make_entry(MODE_NA4, block_of(index, key) | offset, chance(50), chance(50), 1'b0));
+        aim_entry(domain, index);
+      end
+    endtask
+
+    // pairs of an off entry that holds the base and a top-of-range entry after it
+    task tor_sweep(int domain, int parity);
+      int key;
+      int order;
+      logic [GRANULE_W-1:0] base;
+      logic [GRANULE_W-1:0] size;
+      logic [RING_DATA_W-1:0] data;
+      key = random_below(1 << BLOCK_BITS);
+      for (int index = 0; index < ENTRIES; index++) begin
+        if (index % 2 == parity) begin
+          order = 1 + random_below(BLOCK_SHIFT - 2);
+          size = (GRANULE_W'(1) << order) | (GRANULE_W'(random64()) & ((GRANULE_W'(1) << order) - 1));
+          base = '0;
+          if (index == 0) begin
+            size = GRANULE_W'(1 + random_below(1 << 20));
+          end else begin
+            base = model.entry[domain][index-1][GRANULE_W-1:0];
+          end
+          data = make_entry(MODE_TOR, base + size, chance(50), chance(50), 1'b0);
+          write_entry(domain, index, data);
+          aim_entry(domain, index);
+        end else begin
+          base = block_of(index + 1, key) | (GRANULE_W'(random64()) & ((GRANULE_W'(1) << (BLOCK_SHIFT - 1)) - 1));
+          write_entry(domain, index, make_entry(MODE_OFF, base, chance(50), chance(50), 1'b0));
+        end
+      end
+    endtask
+
+    function void find_srams();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int stage = 0; stage < STAGES; stage++) begin
+          sram_id[slice][stage] = iopmp_upset_pkg::find_sram(slice, stage);
+          if (sram_id[slice][stage] < 0) begin
+            fail($sformatf("no SRAM model registered for slice %0d stage %0d, so upsets cannot run", slice, stage));
+          end
+        end
+      end
+    endfunction
+
+    // upsets without a drain of their own, so the caller keeps nothing in flight; the SRAM of each stage is looked up
+    // once, because the search by name dominates the run time otherwise
+    task upset_entry(int domain, int index, int bit_index);
+      iopmp_upset_pkg::upset_id = sram_id[index / ENTRIES_PER_SLICE][(index % ENTRIES_PER_SLICE) / LANES];
+      iopmp_upset_pkg::upset_row = domain;
+      iopmp_upset_pkg::upset_bit = ENTRY_W * (index % LANES) + bit_index;
+      iopmp_upset_pkg::upset_serial++;
+      model.flip(domain, index, bit_index);
+      #(0.001);
+    endtask
+
+    task upset_all(int domain, int bit_index);
+      for (int index = 0; index < ENTRIES; index++) begin
+        upset_entry(domain, index, bit_index);
+      end
+    endtask
+
+    // the whole space in every position from the top down, so that the entry after always covers too, with the other
+    // permission; upsets turn each entry into that form, which takes a few cycles against a hundred for a ring write
+    task whole_sweep(int domain);
+      logic [ENTRY_W-1:0] value;
+      logic [ENTRY_W-1:0] change;
+      for (int index = ENTRIES - 1; index >= 0; index--) begin
+        value = model.entry[domain][index];
+        value[GRANULE_W-1:0] = index % 2 == 0 ? GRANULE_ONES : GRANULE_ONES >> 1;
+        value[E_MODE_LSB+:2] = MODE_NAPOT;
+        value[E_READ] = index % 2 == 0;
+        value[E_WRITE] = index % 2 == 1;
+        value[E_NONEMPTY+1] = value[E_NONEMPTY+1] ^ (^value);
+        change = value ^ model.entry[domain][index];
+
+        // the entry below hides this one from here on, so its checks are answered first
+        drain();
+        for (int k = 0; k < ENTRY_W; k++) begin
+          if (change[k]) begin
+            upset_entry(domain, index, k);
+          end
+        end
+        aim_entry(domain, index);
+      end
+    endtask
+
+    // the address with each bit above the napot block flipped in turn, where no entry matches
+    function void aim_outside(logic [GRANULE_W-1:0] address, int ones);
+      for (int k = ones + 1; k < GRANULE_W; k++) begin
+        aim_burst(address ^ (GRANULE_W'(1) << k), 1);
+      end
+    endfunction
+
+    // all entries hold one napot region, so an entry that matches outside it is the lowest entry that matches; pairs
+    // of upsets move every entry to the next size together and keep the parity good
+    task walk_sizes(int domain);
+      logic [GRANULE_W-1:0] address;
+      drain();
+      for (int index = 0; index < ENTRIES; index += 2) begin
+        upset_entry(domain, index, GRANULE_W - 1);
+        upset_entry(domain, index, E_PARITY);
+      end
+
+      // ones above the block, from the largest size down
+      address = GRANULE_ONES >> 1;
+      for (int ones = GRANULE_W - 1; ones > 0; ones--) begin
+        aim_outside(address, ones);
+        drain();
+        upset_all(domain, ones);
+        upset_all(domain, ones - 1);
+        address = address ^ (GRANULE_W'(3) << (ones - 1));
+      end
+      aim_outside(address, 0);
+      drain();
+
+      // zeros above the block, from the smallest size up, with a reserved bit for the parity
+      for (int k = 1; k < GRANULE_W; k++) begin
+        upset_all(domain, k);
+      end
+      upset_all(domain, E_NONEMPTY + 1);
+      address = '0;
+      for (int ones = 0; ones < GRANULE_W - 1; ones++) begin
+        aim_outside(address, ones);
+        drain();
+        upset_all(domain, ones);
+        upset_all(domain, E_NONEMPTY + 1);
+        address[ones] = 1'b1;
+      end
+    endtask
+
+    // every pair of an off entry and a top-of-range entry after it alike, so an entry that matches outside the range is
+    // the lowest entry that matches; upsets set the pairs, then swap the roles and invert the addresses
+    task walk_tops(int domain);
+      logic [GRANULE_W-1:0] low;
+      logic [GRANULE_W-1:0] high;
+      logic [GRANULE_W-1:0] swap;
+      logic [ENTRY_W-1:0] value;
+      logic [ENTRY_W-1:0] change;
+      bit top;
+      low = GRANULE_W'(random64());
+      high = GRANULE_W'(random64());
+      if (low > high) begin
+        swap = low;
+        low = high;
+        high = swap;
+      end
+      for (int round = 0; round < 4; round++) begin
+        if (round == 2) begin
+          swap = low;
+          low = ~high;
+          high = ~swap;
+        end
+        drain();
+        for (int index = 0; index < ENTRIES; index++) begin
+          top = index % 2 == round % 2 && index > 0;
+          value = make_entry(top ? MODE_TOR : MODE_OFF, top ? high : low, chance(50), chance(50), 1'b0);
+          value[E_NONEMPTY] = index == 0 ? low != '0 : top && low < high;
+          value[E_PARITY] = ^value[E_PARITY-1:0];
+          change = value ^ model.entry[domain][index];
+          for (int k = 0; k < ENTRY_W; k++) begin
+            if (change[k]) begin
+              upset_entry(domain, index, k);
+            end
+          end
+        end
+        aim_burst(high, 1);
+        aim_burst(low - 1, 1);
+        aim_flips(high);
+        aim_carries(high);
+        aim_borrows(high);
+        aim_flips(low);
+        aim_carries(low);
+        aim_borrows(low);
+      end
+    endtask
+
+    task test_lanes();
+      int domain;
+      int source;
+      domain = 1 + random_below(DOMAINS - 1);
+      aim_sources.delete();
+      for (int n = 0; n < 3; n++) begin
+        source = random_below(SOURCES);
+        write_source(source, domain, 1'b1);
+        aim_sources.push_back(SOURCE_W'(source));
+      end
+
+      // top-of-range entries in odd, then in even positions
+      tor_sweep(domain, 1);
+      tor_sweep(domain, 0);
+
+      // napot and na4 in each position, then the whole space from the top down
+      napot_sweep(domain);
+      na4_sweep(domain);
+      find_srams();
+      whole_sweep(domain);
+      walk_sizes(domain);
+      walk_tops(domain);
+      drain();
+    endtask
+
+    function logic [ADDR_W-1:0] marker_address(int domain);
+      return 48'h5000_0000_0000 + ADDR_W'(domain) * 48'h1_0000;
+    endfunction
+
+    task test_tables();
+      int domains [$];
+      int domain;
+      int other;
+      logic [RING_DATA_W-1:0] data;
+      ring_result_t seen;
+
+      // a marker region in each of sixteen domains, at an address of its own
+      while (domains.size() < 16) begin
+        domain = random_below(DOMAINS);
+        if (!(domain inside {domains})) begin
+          domains.push_back(domain);
+          write_entry(domain, random_below(ENTRIES), napot(marker_address(domain), 4096, 1'b1, chance(50), 1'b0));
+        end
+      end
+
+      // every source row, some of them not valid, with the ignored bits set at random
+      for (int source = 0; source < SOURCES; source++) begin
+        data = random64();
+        data[8] = chance(85);
+        data[DOMAIN_W-1:0] = DOMAIN_W'(domains[random_below(domains.size())]);
+        ring_access(1'b1, source_address(source), data, seen);
+      end
+
+      // from every source, a check on its own domain's marker and one on another's
+      for (int source = 0; source < SOURCES; source++) begin
+        aim_sources.delete();
+        aim_sources.push_back(SOURCE_W'(source));
+        domain = int'(model.source_row[source][DOMAIN_W-1:0]);
+        other = domains[random_below(domains.size())];
+        aim_burst(marker_address(domain)[ADDR_W-1:2] + GRANULE_W'(random_below(1000)), 1 + random_below(24));
+        aim_burst(marker_address(other)[ADDR_W-1:2] + GRANULE_W'(random_below(1000)), 1);
+      end
+      drain();
+
+      // every position with random data, then upsets in the reserved and other bits of every entry
+      domain = random_below(DOMAINS);
+      while (domain inside {domains}) begin
+        domain = random_below(DOMAINS);
+      end
+      for (int index = 0; index < ENTRIES; index++) begin
+        write_entry(domain, index, random64());
+      end
+      for (int index = 0; index < ENTRIES; index++) begin
+        for (int n = 0; n < 3; n++) begin
+          flip_entry(domain, index, E_NONEMPTY + 1 + (3 * (index % LANES) + n) % (E_PARITY - E_NONEMPTY - 1));
+        end
+        flip_entry(domain, index, random_below(ENTRY_W));
+      end
+      for (int index = 0; index < ENTRIES; index++) begin
+        read_entry(domain, index);
+      end
+    endtask
+
     task finish_run();
       traffic_on = 1'b0;
       drain();
@@ -2140,6 +2567,8 @@ package iopmp_tb_pkg;
         "reset_both": test_reset_both();
         "latency": test_latency();
         "workload": test_workload();
+        "lanes": test_lanes();
+        "tables": test_tables();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
