@@ -28,7 +28,7 @@ TOP_KEYS = $(TOP_DIR)/keys
 
 COMMON = $(ROOT)/flow/common/platform.mk $(ROOT)/flow/common/parasitics.tcl $(ROOT)/flow/common/connect.tcl
 
-.PHONY: ci synth-slice place-slice ci-place check-floorplan check-floorplan-bad views-slice synth-top place-top FORCE
+.PHONY: ci picture synth-slice place-slice ci-place check-floorplan check-floorplan-bad views-slice synth-top place-top FORCE
 
 # a key file changes only with the content of the stage's inputs, so a stage reruns on content and never on dates
 define stage_key
@@ -142,3 +142,12 @@ FORCE:
 # the checks that every landing must pass
 ci:
 	scripts/ci.sh
+
+# layout picture of the placed top for the README
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+PYTHON_EXE ?= python3
+picture: $(TOP_KEYS)/detail.done
+	DATABASE=$(TOP_DIR)/results/3_place.odb DEF=$(TOP_DIR)/results/3_place.def openroad -no_init -exit $(ROOT)/scripts/write_def.tcl
+	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(TOP_DIR)/results/3_place.def $(ROOT)/runs/iopmp_place.png \
+	  $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+	  $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/fakeram7_64x256.lef $(SLICE_DIR)/views/iopmp_slice.lef

@@ -27,7 +27,7 @@ testbench run (``+test=...``) or the flow run that covers the finding.
        down to the beat size, INCR ends at that plus the burst length, WRAP
        covers its wrap block and FIXED one beat. The end-of-space fault comes
        from the aligned sum's carry.
-     - ``directed``, ``random``
+     - ``directed``, ``random``, ``lanes``
    * - R2
      - The source table rows are clock-gated by their write enables and use
        synchronous reset, so a row that is not written gets no clock during
@@ -57,8 +57,8 @@ testbench run (``+test=...``) or the flow run that covers the finding.
      - Each stage registers only raw lane results. The lane priority and the
        carried result are resolved in the next cycle, beside the next stage's
        compare. Stage 3's raw lanes are resolved in the spine merge.
-     - placed slow-corner timing of the slice, worst path per stage in the
-       run record
+     - run S3: placed slow-corner timing of the slice, worst path per stage
+       from +121 to +140 ps
    * - R5
      - Issue register to output, the 256-row table read and 400 um of spine
        wire to pair 3 come to about 975 ps against 937 ps.
@@ -66,7 +66,8 @@ testbench run (``+test=...``) or the flow run that covers the finding.
      - The broadcast registers, one copy per pair, sit in the south block
        beside the table and range unit. The next cycle carries the haul to
        the slice input registers.
-     - placed top timing to each pair's slice inputs; flat timing
+     - runs T9 and T10: placed top timing, 459 ps to pair 3's slice inputs
+       against the 600 ps budget; flat timing once both levels are routed
    * - R6
      - Entry 15 holds 0x2000 and entry 16 is TOR at 0x2000 (empty). A 32-byte
        burst at 0x1FF0 gives entry 16 the same comparison bits as a burst

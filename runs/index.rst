@@ -1,0 +1,119 @@
+Runs
+====
+
+Each row is one run of the flow or of a sign-off check that decided
+something. Slack is the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps
+of setup uncertainty unless marked. Before the clock tree, clocks are ideal and
+hold is not meaningful. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - slice
+     - ``299cd8e``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,417.2 (22,547 cells)
+     - :doc:`stage_count`
+   * - S2
+     - slice
+     - ``299cd8e``
+     - detailed placement
+     - +104.1
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - :doc:`slice_place`
+   * - S3
+     - slice
+     - ``299cd8e``
+     - detailed placement
+     - +54.8
+     - 0
+     - 
+     - 
+     - 
+     - 2,440.4
+     - :doc:`slice_place`
+   * - R1
+     - slice
+     - ``299cd8e``
+     - clock tree, global route
+     - -17.9 (flow mode)
+     - -921
+     - +15.0 (repaired)
+     - 0
+     - 
+     - 
+     - :doc:`slice_route_trial`
+   * - T1 to T9
+     - top
+     - ``299cd8e``
+     - detailed placement
+     - -387.1 to +14.5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top_place`
+   * - T10
+     - top
+     - ``1d351a4``
+     - detailed placement
+     - +19.9
+     - 0
+     - 
+     - 
+     - 
+     - 3,485.7
+     - :doc:`top_place`
+   * - M1
+     - both
+     - ``e4d5e31``
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`mutants`
+   * - M2
+     - both
+     - ``30898e5``
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`mutants`
+
+.. toctree::
+   :hidden:
+
+   stage_count
+   slice_place
+   slice_route_trial
+   top_place
+   mutants
