@@ -7,10 +7,10 @@ rm -rf "$logs"
 mkdir -p "$logs"
 
 # function checks of both levels, beside the slice flow
-signoff run signoff/iopmp_slice.toml --only lock,design,bench,mutants --out build/signoff/ci-slice -j 4 \
+signoff run signoff/iopmp_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-slice -j 4 \
   > "$logs/slice-function.log" 2>&1 &
 slice_function=$!
-signoff run signoff/iopmp.toml --only lock,design,bench,mutants --out build/signoff/ci-top -j 5 \
+signoff run signoff/iopmp.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-top -j 5 \
   > "$logs/top-function.log" 2>&1 &
 top_function=$!
 

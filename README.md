@@ -31,6 +31,7 @@ constraint runs has been made. The figures below come from commit `1d351a4`
 | Channels between slices | at most 12 um | 10.8 um | T10 |
 | SLVT share | at most 28% of cells | 0% (slice and top, placed) | S3, T10 |
 | Mutants | 26 of 30, 14 of 20 | top 26/30 and 19/20, slice 30/30 and 16/20 | M2 |
+| RTL coverage | 90% of lines and branches | top 99.5% of lines and 99.4% of branches, slice 100% and 100% | `signoff --only coverage` at `2a94e2e` |
 | Insertion delay, skew | 595 ps, 100 ps across levels, 80 ps in a slice | not measured: no clock tree yet | |
 | Hold buffers | under 10% of cell area | not measured: no clock tree yet | |
 | Static IR drop | 3% per rail (1.0% slice, 2.0% top) | not measured | |
@@ -44,7 +45,7 @@ and placement of both levels within the period.
 Open: scan insertion and the scan shift simulation, the four-state start-up
 simulation, clock trees, routing, GDS, the slice views from the routed slice,
 every sign-off check after placement, flat timing, the clock arrival table,
-coverage, and the RTL freeze. `signoff/pending` lists the misses of sign-off
+and the RTL freeze. Coverage already runs in CI. `signoff/pending` lists the misses of sign-off
 runs made so far (none at present).
 
 ## Tools
@@ -59,7 +60,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, design, bench and mutants at both levels, the slice through placement, the floorplan check and the early sign-off runs |
+| `make ci` | the landing checks: lock, design, bench, mutants and coverage at both levels, the slice through placement, the floorplan check and the early sign-off runs |
 | `make place-slice`, `make views-slice`, `make place-top` | the flow through detailed placement, the slice's abstract and Liberty views |
 | `make check-floorplan` | the placed slice against its floorplan and scan targets |
 | `signoff run signoff/iopmp.toml --only design,bench` | the testbench on the RTL |
