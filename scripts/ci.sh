@@ -14,6 +14,14 @@ signoff run signoff/iopmp.toml --only lock,design,bench,mutants,coverage --out b
   > "$logs/top-function.log" 2>&1 &
 top_function=$!
 
+# four-state start-up of the control outputs, and the same check refusing a copy with a reset removed
+xcheck=0
+scripts/xcheck --work build/ci/xcheck > "$logs/xcheck.log" 2>&1 || xcheck=1
+if scripts/xcheck --work build/ci/xcheck-bad --bad > "$logs/xcheck-bad.log" 2>&1; then
+  echo "xcheck passed a copy with a reset removed" >> "$logs/xcheck-bad.log"
+  xcheck=1
+fi
+
 # slice through global placement, then its placed floorplan and the top's synthesis
 flow=0
 make ci-place > "$logs/flow.log" 2>&1 || flow=1
@@ -43,7 +51,11 @@ done
 echo "== flow"
 grep -E "^(CHECK|FAIL|PASS)|check_floorplan|Error|ERROR" "$logs/flow.log" | tail -40
 
+echo "== xcheck"
+tail -n 2 "$logs/xcheck.log" "$logs/xcheck-bad.log"
+
 status=0
+[ $xcheck -eq 0 ] || { echo "four-state start-up check failed"; status=1; }
 [ $slice_status -eq 0 ] || { echo "slice function checks failed"; status=1; }
 [ $top_status -eq 0 ] || { echo "top function checks failed"; status=1; }
 [ $flow -eq 0 ] || { echo "flow through placement failed; see $logs/flow.log"; tail -30 "$logs/flow.log"; status=1; }
