@@ -535,3 +535,37 @@ slices' ``clk`` pins. Every flop and SRAM clock pin at both levels aims at one
 arrival. Inside the slice, the SRAM clock pins are balanced with the flops on
 their own branch. The limits are 595 ps of insertion delay at every sink,
 100 ps of skew across both levels and 80 ps inside a slice.
+
+Scan
+----
+
+Each slice holds one chain from its ``scan_in`` to its ``scan_out`` port. The
+spine has two chains, one for ``clk`` and one for ``ring_clk``, on top ports
+``scan_in[0]`` and ``scan_in[1]``. Plain flops are swapped for ASAP7 ``SDFH``
+scan flops after the floorplan and stitched by location after global
+placement (``flow/common/scan_swap.tcl``, ``flow/common/scan_stitch.tcl``).
+Synchronizer flops stay plain and out of every chain, so no chain ends on a
+synchronizer's first stage. An ``SDFH`` flop shifts its inverted input, so a
+chain inverts once per flop; the stitch script writes each chain's order and
+length. The clock gates take ``scan_en`` on their test enable. In the
+``shift`` mode both clocks run at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0
+     - ``clk``, spine
+     - 3,882
+   * - 1
+     - ``ring_clk``, spine
+     - 137
+   * - 2 to 9
+     - ``clk``, slices 0 to 7
+     - 1,003 each
+
+Chain 0 sets the shift time, about four times a slice chain, because the
+specification gives ten scan ports in all.
+

@@ -42,8 +42,9 @@ the review table (`doc/design_review.rst`), the reference model, the RTL at
 full size, the testbench with all twelve runs passing, mutants at both levels,
 and placement of both levels within the period.
 
-Open: scan insertion and the scan shift simulation, the four-state start-up
-simulation, clock trees, routing, GDS, the slice views from the routed slice,
+Open: scan insertion in the flow (the hooks and the scan shift simulation
+exist and pass on copies of the placed databases, and the four-state start-up
+check runs in CI), clock trees, routing, GDS, the slice views from the routed slice,
 every sign-off check after placement, flat timing, the clock arrival table,
 and the RTL freeze. Coverage already runs in CI. `signoff/pending` lists the misses of sign-off
 runs made so far (none at present).
