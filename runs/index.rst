@@ -56,12 +56,12 @@ hold is not meaningful. Area is standard-cell area without macros.
    * - R1
      - slice
      - ``299cd8e``
-     - clock tree, global route
-     - -17.9 (flow mode)
+     - detailed route (trial)
+     - -17.9 (flow mode, at global route)
      - -921
      - +15.0 (repaired)
      - 0
-     - 
+     - 0
      - 
      - :doc:`slice_route_trial`
    * - T1 to T9
