@@ -28,7 +28,8 @@ TOP_KEYS = $(TOP_DIR)/keys
 
 COMMON = $(ROOT)/flow/common/platform.mk $(ROOT)/flow/common/parasitics.tcl $(ROOT)/flow/common/connect.tcl
 
-.PHONY: ci picture synth-slice place-slice ci-place check-floorplan check-floorplan-bad views-slice synth-top place-top FORCE
+.PHONY: ci picture synth-slice place-slice ci-place check-floorplan check-floorplan-bad cts-slice grt-slice route-slice gds-slice \
+  views-slice synth-top place-top FORCE
 
 # a key file changes only with the content of the stage's inputs, so a stage reruns on content and never on dates
 define stage_key
@@ -49,8 +50,24 @@ $(SLICE_KEYS)/place.key: $(SLICE_KEYS)/floorplan.key FORCE
 $(SLICE_KEYS)/detail.key: $(SLICE_KEYS)/place.key FORCE
 	$(call stage_key,$<)
 
-$(SLICE_KEYS)/views.key: $(SLICE_KEYS)/detail.key FORCE
-	$(call stage_key,$< $(ROOT)/flow/common/views.tcl)
+$(SLICE_KEYS)/cts.key: $(SLICE_KEYS)/detail.key FORCE
+	$(call stage_key,$< $(addprefix $(ROOT)/flow/iopmp_slice/,sram_clock.tcl clock.tcl))
+
+$(SLICE_KEYS)/grt.key: $(SLICE_KEYS)/cts.key FORCE
+	$(call stage_key,$<)
+
+$(SLICE_KEYS)/route.key: $(SLICE_KEYS)/grt.key FORCE
+	$(call stage_key,$<)
+
+$(SLICE_KEYS)/final.key: $(SLICE_KEYS)/route.key FORCE
+	$(call stage_key,$<)
+
+# views come from the routed slice once it exists, else from the placed one
+SLICE_VIEW_STAGE = $(if $(wildcard $(SLICE_DIR)/results/6_final.odb),final,detail)
+SLICE_VIEW_DB = $(if $(filter final,$(SLICE_VIEW_STAGE)),6_final.odb,3_place.odb)
+
+$(SLICE_KEYS)/views.key: $(SLICE_KEYS)/$(SLICE_VIEW_STAGE).key FORCE
+	$(call stage_key,$< $(ROOT)/flow/common/views.tcl,$(SLICE_VIEW_DB))
 
 # slice stages
 
@@ -70,11 +87,27 @@ $(SLICE_KEYS)/detail.done: $(SLICE_KEYS)/detail.key $(SLICE_KEYS)/place.done
 	$(SLICE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
-# views of the placed slice, one corner a session
-$(SLICE_KEYS)/views.done: $(SLICE_KEYS)/views.key $(SLICE_KEYS)/detail.done
-	$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_lef VIEW=lef
+$(SLICE_KEYS)/cts.done: $(SLICE_KEYS)/cts.key $(SLICE_KEYS)/detail.done
+	$(SLICE) do-4_1_cts do-4_cts
+	touch $@
+
+$(SLICE_KEYS)/grt.done: $(SLICE_KEYS)/grt.key $(SLICE_KEYS)/cts.done
+	$(SLICE) do-5_1_grt
+	touch $@
+
+$(SLICE_KEYS)/route.done: $(SLICE_KEYS)/route.key $(SLICE_KEYS)/grt.done
+	$(SLICE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(SLICE_KEYS)/final.done: $(SLICE_KEYS)/final.key $(SLICE_KEYS)/route.done
+	$(SLICE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+# views of the slice, one corner a session
+$(SLICE_KEYS)/views.done: $(SLICE_KEYS)/views.key $(SLICE_KEYS)/$(SLICE_VIEW_STAGE).done
+	$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_lef VIEW=lef VIEW_DB=$(SLICE_VIEW_DB)
 	$(foreach corner,slow fast typical,$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
-	  VIEW=$(corner) CORNERS=$(corner) WRITE_VIEWS=1 &&) true
+	  VIEW=$(corner) VIEW_DB=$(SLICE_VIEW_DB) CORNERS=$(corner) WRITE_VIEWS=1 &&) true
 	touch $@
 
 synth-slice: $(SLICE_KEYS)/synth.done
@@ -98,6 +131,17 @@ check-floorplan-bad: $(SLICE_KEYS)/detail.done
 	else \
 	  grep -q "FAIL sram" $(SLICE_LOGS)/check_floorplan_bad.log && echo "check_floorplan refused the moved SRAM"; \
 	fi
+
+cts-slice: $(SLICE_KEYS)/cts.done
+	$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=4_report REPORT_DB=4_cts.odb
+
+grt-slice: $(SLICE_KEYS)/grt.done
+	$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=5_1_report REPORT_DB=5_1_grt.odb
+
+route-slice: $(SLICE_KEYS)/route.done
+	$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=5_report REPORT_DB=5_route.odb
+
+gds-slice: $(SLICE_KEYS)/final.done
 
 views-slice: $(SLICE_KEYS)/views.done
 

@@ -23,6 +23,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
 # scan enable held by mode; the flow leaves it free so that shift paths get hold repair too
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+} else {
+  # scan_en never switches within a main cycle in either mode, so the flow times its hold only
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # port electrical environment
@@ -45,6 +48,8 @@ if {$mode eq "shift"} {
   set output_budget [expr {$clk_period / 2}]
 }
 set_input_delay {*}$outside -max $input_budget [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+# the earliest broadcast reaches pair 0's inputs 57 ps after the edge at the fast corner, and 27 ps of it is left to the top's skew
+set input_earliest 30
+set_input_delay {*}$outside -min $input_earliest [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $output_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,10 +1,14 @@
 include = "signoff/iopmp_slice.limits.toml"
 design = "designs/iopmp_slice.json"
 
+# a flow variant is judged with -D flow=iopmp_slice-NAME
+[vars]
+flow = "iopmp_slice"
+
 [files]
-synth = "build/flow/iopmp_slice/results/1_synth.v"
-odb = "build/flow/iopmp_slice/results/6_final.odb"
-gds = "build/flow/iopmp_slice/results/6_final.gds"
+synth = "build/flow/$flow/results/1_2_yosys.v"
+odb = "build/flow/$flow/results/6_final.odb"
+gds = "build/flow/$flow/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -28,13 +32,13 @@ reason = "scan flops and chains are stitched after synthesis; the RTL ties scan_
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.03, 0.6]
 output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_pct = [0, 50]
+input_pct = [0.3, 50]
 output_pct = [0, 50]
 
 [[timing.port]]

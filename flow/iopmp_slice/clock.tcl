@@ -39,6 +39,52 @@ foreach entry $::sram_clock_pins {
   utl::info FLW 971 "[[$pin getInst] getName] clocked from [[lindex $best 1] getName]"
 }
 
+# each SRAM gets a branch of its own, a buffer at a time, until it is clocked with the flops' median
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source /opt/signoff/sdc.tcl
+proc clock_arrivals {} {
+  set flops {}
+  set srams {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set time [sta::time_sta_ui [dict get $corners slow]]
+    if {[[[$pin instance] cell] name] eq "fakeram7_64x256"} {
+      dict set srams [get_full_name $pin] $time
+    } else {
+      lappend flops $time
+    }
+  }
+  set flops [lsort -real $flops]
+  list [lindex $flops [expr {[llength $flops] / 2}]] $srams
+}
+set branch_cell BUFx4_ASAP7_75t_L
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+for {set round 0} {$round < 8} {incr round} {
+  lassign [clock_arrivals] median srams
+  set added 0
+  dict for {name time} $srams {
+    if {$time > $median - 15} {
+      continue
+    }
+    set pin [get_pins $name]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set stage [lindex [regexp -inline {g_stage\\?\[(\d+)} $name] 1]
+    insert_buffer -buffer_cell $branch_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu - 4 * ($round + 1)}] [expr {double($y) / $dbu}]] \
+      -buffer_name sram_clock_${stage}_$round -net_name sram_clock_${stage}_$round
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+}
+lassign [clock_arrivals] median srams
+dict for {name time} $srams {
+  utl::info FLW 972 [format "%s at %.1f ps, flops' median %.1f ps" $name $time $median]
+}
+
 # port budgets count from the built tree's mean arrival, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
@@ -48,4 +94,3 @@ repair_timing_helper
 detailed_placement
 global_connect
 estimate_parasitics -placement
-report_clock_skew

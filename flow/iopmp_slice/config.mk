@@ -39,3 +39,8 @@ export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
 export PRE_CTS_TCL = $(BLOCK_FLOW)/sram_clock.tcl
 
 export PLACE_DENSITY = 0.62
+
+# the tree builder takes the clock gates for macros: small clusters keep each gate's input wire short, and BUFx12f
+# gives about 30 ps less insertion than its default BUFx24 at the slow corner
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 4 -macro_clustering_max_diameter 25 \
+  -buf_list BUFx12f_ASAP7_75t_L
