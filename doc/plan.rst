@@ -499,7 +499,7 @@ cycle between the spine and the slice. The worst of the eight contexts is pair
      - Left inside the slice
      - Measured at the top (placed, slow corner)
    * - ``check_*``, ``entry_*``, ``reset`` (inputs)
-     - 600 ps max, 0 ps min
+     - 600 ps max, 30 ps min
      - 309 ps after uncertainty
      - 459 ps at pair 3, 245 ps at pair 0
    * - ``result_*`` (outputs)
@@ -508,8 +508,12 @@ cycle between the spine and the slice. The worst of the eight contexts is pair
      - at least 391 ps of slack to the merge registers
 
 The outside part of an input is the broadcast register's clock-to-output and
-the haul up the spine with its repeaters. A minimum of 0 ps keeps the slice
-safe in every context without counting on the spine's wire delay. In the
+the haul up the spine with its repeaters. The earliest broadcast reaches pair
+0's slice inputs 57 ps after the clock edge at the fast corner (run T10), so
+the slice counts on 30 ps and leaves 27 ps for the skew between the top's
+broadcast registers and the slice. With a minimum of 0 ps the slice's clock
+tree step needed 1,000 hold buffers (run R1); with 30 ps it needs 789 (run
+F1). In the
 ``shift`` mode every slice port has half the 10 ns period. The top's own port
 budgets are the specification's: 375 ps input delay on requests, 420 ps
 output delay on responses and ``reqN_ready``, and half the ring period on ring

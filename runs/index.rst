@@ -64,6 +64,17 @@ hold is not meaningful. Area is standard-cell area without macros.
      - 0
      - 
      - :doc:`slice_route_trial`
+   * - F1
+     - slice
+     - ``b8c8786``
+     - GDS, full sign-off
+     - +37.8
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 25 (V1.S.3)
+     - 2,493.3
+     - :doc:`slice_signoff`
    * - T1 to T9
      - top
      - ``299cd8e``
@@ -115,5 +126,6 @@ hold is not meaningful. Area is standard-cell area without macros.
    stage_count
    slice_place
    slice_route_trial
+   slice_signoff
    top_place
    mutants
