@@ -62,12 +62,19 @@ listed with the reason that no legal stimulus shows them.
 The control-logic survivors change only power: extra SRAM reads, and
 ``result_valid`` or a stage's check flag stuck at 1.
 
-After the stage 0 select and the registered last probe step (``b862a33``),
-the top's draw caught 26 of 30 and 18 of 20 in control logic, and the slice's
-30 of 30 and 16 of 20. The four survivors over all modules are the four above. In
+After the stage 0 select and the registered last probe step (``b862a33``), the
+top's draw caught 26 of 30 and 18 of 20 in control logic, and the slice's 30
+of 30 and 16 of 20. The four survivors over all modules are the four above. In
 control logic, survivor 94 holds a stage's SRAM read enable on for checks, an
 extra read that changes only power. Survivor 109 resets stage 0's check flag
-in slice 5 to 1 instead of 0. The bench does not catch it, and why it is
-harmless has not been shown, so it stands as an open weakness of the bench: a
-run that checks the first result after each reset against an idle pipeline
-is the test it needs.
+in slice 5 to 1 instead of 0. The flag is then 1 while the reset is asserted
+and until the first edge after it, and the pulse moves down the later stages'
+check flags to the slice's ``result_valid``. Reading the RTL, these flags
+enable only SRAM reads (no write), the clock gates of the stages' result
+registers, and the clock gate of the merge's result registers. Each of these
+registers is loaded again by the next real check in the cycle that the check
+passes, and the spine reads the merge registers only under its own check flag
+from the delay line, which the reset clears. The pulse has left the slice
+before the reset walk, which admits no check, has ended. The mutant therefore
+changes no port by this reading, which no proof has confirmed, so it stays
+listed as an open weakness of the bench.

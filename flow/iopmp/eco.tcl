@@ -11,6 +11,10 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_before.spef
+
+# with no estimate set, the repair gave every net that it touched a wire-load model (EST-0027), which reached
+# +15.0 ps on paper and -62.1 ps once routed; those nets now get placement estimates, the rest their extracted wires
+estimate_parasitics -placement
 foreach corner [sta::scenes] {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
 }
@@ -36,9 +40,10 @@ global_route -start_incremental
 # on a spine repeater (536 ps of slew), so the flow's list is passed in again
 set_dont_use $::env(ECO_DONT_USE)
 
-# margins for the extraction's distance from sign-off's, in percent of the limits and in ps
+# margins in percent of the limits and in ps, for the extraction's distance from sign-off's and for the
+# placement estimate of a repaired net against its routed wire
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 15 -skip_pin_swap -verbose
+repair_timing -setup -setup_margin 25 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 
