@@ -207,6 +207,28 @@ hold is not meaningful. Area is standard-cell area without macros.
      - 0 router markers; sign-off 20,322 V1.M2.EN.2 and more, 8 V1.S.3
      - 4,285.3
      - :doc:`top_route`
+   * - T19
+     - top
+     - ``1517fba`` (final stage on T18's route)
+     - GDS with the ECO, timing checks of ``signoff run``
+     - -62.1 (ECO's nets on wire-load models)
+     - -2,447
+     - +5.4
+     - 0
+     - 0 router markers
+     - 4,285.8 (final report, taps aside)
+     - :doc:`top_route`
+   * - T20
+     - top
+     - ``5477ec4`` (final stage on T18's route)
+     - GDS with the ECO, ``signoff run``, own checks
+     - -19.3
+     - -96.2
+     - +2.4
+     - 0
+     - 0 router markers; sign-off DRC, LVS and routing clean
+     - 4,289.8
+     - :doc:`top_route`
    * - M1
      - both
      - ``e4d5e31``

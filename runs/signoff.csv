@@ -2,20 +2,20 @@ name,figure,value
 iopmp,bench_idle_latency_cycles,11
 iopmp,bench_stages,4
 iopmp,bench_throughput_pct,100
-iopmp,cell_area_um2,4285.31
+iopmp,cell_area_um2,4289.84
 iopmp,core_area_um2,188901
 iopmp,die_area_um2,190814
 iopmp,excepted_endpoints,568
 iopmp,exceptions,7
-iopmp,hold_slack_ns,0.007609
+iopmp,hold_slack_ns,0.002409
 iopmp,idle_latency_over_stages,7
 iopmp,max_delays_ns,0.937
 iopmp,period_ns,0.937
-iopmp,power_mw,226.496
-iopmp,setup_slack_ns,-0.209394
+iopmp,power_mw,226.51
+iopmp,setup_slack_ns,-0.019323
 iopmp,synth_cells,17637
 iopmp,timed_endpoints,19692
-iopmp,wire_length_um,642718
+iopmp,wire_length_um,642728
 iopmp_slice,bench_idle_latency_cycles,11
 iopmp_slice,bench_stages,4
 iopmp_slice,bench_throughput_pct,100

@@ -294,3 +294,169 @@ The ECO with the barred-cell list was also started on T18's routed
 database. Its repair reached +15.0 ps; its routing was stopped in the second
 pass (9,391 markers after the first) to free the machine, so its routed
 slack is not known.
+
+The four M2 wires that the GDS lacks are ends of router paths. At each of
+them the DEF path ends in a 3 nm segment whose last point has no extension,
+such as ``VIA23 ( 224580 * ) ( 224577 * 0 )``. The database extends the
+segment before it by half a width past its end (to 224.571 um), while
+KLayout's DEF reader ends the path at 224.577 um and warns at each such
+path ("Joining path ... because of short-edged begin or end segments", five
+times in T18's merge log). The missing 6 nm are centred on the reported
+point. T16 and T19 have no such path.
+
+T19: the repaired ECO on T18's routed database
+----------------------------------------------
+
+T19 ran the final stage of ``1517fba`` on T18's routed database: the ECO
+with the barred cells passed in and the database written before the closing
+extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, SS
+     - setup WNS
+     - hold WNS, FF
+     - router markers by pass
+   * - routed (T18)
+     - -41.4 ps
+     - +5.3 ps
+     -
+   * - ECO, before its routing
+     - +15.0 ps
+     -
+     -
+   * - ECO, routed again
+     - -62.1 ps, 88 endpoints, TNS -2,447 ps
+     - +5.4 ps
+     - 9,391, 1,858, 1,457, 36, 5, 0 in 62 minutes at 7 threads
+
+``signoff run --only slack,electrical,clocks`` on the result gave the same
+setup figure, no slew or capacitance miss, and every clock item passed.
+KLayout's merge gave no joining warning. The worst path is the slice's
+``result_valid`` into the merge's result clock gate:
+
+.. code-block:: text
+
+   0.0764  0.3966  0.6884 v u_slice_6/result_valid (iopmp_slice)
+   0.1472  0.0452  0.9722 v u_merge/wire8424/Y (BUFx2_ASAP7_75t_L)
+   0.0307  0.1600  1.1322 v u_merge/wire1023/Y (BUFx10_ASAP7_75t_L)
+   0.0275  0.0003  1.2191 v u_merge/u_result_gate/u_icg/ENA (ICGx1_ASAP7_75t_R)
+                  -0.0621   slack (VIOLATED)
+
+The repair read T18's extracted wires, but every net that it touched then
+lost them, and with no estimate set the resizer gave those nets a wire-load
+model (``EST-0027 no estimated parasitics. Using wire load models.``). Its
++15.0 ps was therefore reached largely on nets without wire, and the routed
+result shows their real load: the repeater ``wire8424`` (BUFx2) drives
+29.2 fF.
+
+A trial that kept the wires of the untouched nets (cells with their old
+master locked during legalization, 460 nets cleared, the other 27,798 nets
+given their old guides back) did not serve. The detailed router read guides
+for all 28,258 nets and routed every one again over the kept wires, and its
+first pass had 1,015,129 markers at 50%. It was stopped. The ECO therefore
+still routes every net again, and the nets that it repairs now get
+placement estimates in place of the wire-load model, with a setup margin of
+25 ps.
+
+T20: placement estimates for the repaired nets
+----------------------------------------------
+
+T20 ran the final stage of ``5477ec4`` on T18's routed database. With
+``estimate_parasitics -placement`` set before the extracted wires are read,
+the slack before the repair equals the route report's (-41.4 ps), and no
+``EST-0027`` appears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, SS
+     - setup WNS
+     - hold WNS
+     - router markers by pass
+   * - routed (T18)
+     - -41.4 ps
+     - +5.3 ps
+     -
+   * - ECO, before its routing (25 ps margin)
+     - +25.1 ps
+     - +10.0 ps
+     -
+   * - ECO, routed again
+     - -19.3 ps, 12 endpoints, TNS -96.2 ps
+     - +2.4 ps
+     - 9,410, 1,865, 1,275, 35, 4, 4, 0 in 62 minutes at 7 threads
+
+The repair resized 28 cells and added 21 buffers for slew, resized 191
+cells, added 14 buffers and cloned one for setup, and added 26 hold
+buffers. ``signoff run --only slack,electrical,clocks`` gave the same setup
+figure, no slew or capacitance miss, and every clock item passed. The probe
+paths from slices 6 and 7 now meet timing. The worst path is inside the
+spine, from the ring's held address through the source table's read
+multiplexer (select nets of fanout 10 to 19 on BUFx2 and BUFx3) to
+``u_sequencer/held_entry``:
+
+.. code-block:: text
+
+   0.0836  0.0474  0.6019 ^ u_ring_main/_367_/Y (INVx2_ASAP7_75t_L)
+   0.1439  0.0876  0.8945 v u_source_table/_12375_/Y (BUFx3_ASAP7_75t_R)
+   0.0886  0.1224  1.0169 v u_source_table/_12377_/Y (BUFx2_ASAP7_75t_L)
+   0.0244  0.0004  1.3888 v u_sequencer/held_entry[1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                  -0.0193   slack (VIOLATED)
+
+The repair saw this path at +25 ps or better, so on it the estimates and
+the new routes together cost some 45 ps. Estimates from the global router
+for the repaired nets, or a second round on the routed result, are the next
+steps.
+
+T20's full ``signoff run --record`` passed 23 checks. Routing, DRC, LVS and
+the electrical limits passed on their own and failed only on their pending
+rows from T18, which are now removed. Setup is the one open item:
+
+.. code-block:: text
+
+   OPEN  slack        fail setup/func/SS: -0.019323 ns (at least 0), u_ring_main/access_addr[3]$_DFFE_PP_/QN
+                      to u_sequencer/held_entry[1]$_DFFE_PP_/D; 12 of 9722 endpoints miss, by 0.09615 ns in all
+   FAIL  drc          fail pending/*: nothing fails under the pending row iopmp:drc: remove the row
+                      note: the deck ran on 393 of the die's 1961 windows; --seed draws others
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: ... cell_area_um2=4289.8 ... power_mw=226.51 ... setup_slack_ns=-0.019323 hold_slack_ns=0.002409
+
+The four M2 wires and the V1.S.3 markers are gone, and every routed wire
+has its patches again. The run's figures are the top's rows in
+``runs/signoff.csv``.
+
+The project's own checks on T20, run directly on its results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scripts/flat_timing``, SS and FF, both modes
+     - setup -19.3 ps at SS in func mode (8 endpoints, the same spine path,
+       TNS -81.7 ps); hold +27.2 ps at SS and +10.2 ps at FF; insertion
+       545.3 ps (SS); spread of ``clk`` 91.1 ps at SS and 99.9 ps at FF,
+       inside a slice 54.0 ps at SS and 34.2 ps at FF; the bad case is
+       refused
+   * - ``scripts/scan_shift_sim``
+     - all ten chains shift; the cut chain is refused
+   * - ``scripts/cell_checks``
+     - hold buffers 7.00% of the top's cell area and 3.87% flat, SLVT 0%,
+       channels 10.8 um, slice start 54.00%; the bad case is refused
+
+The spread of ``clk`` at FF is 0.1 ps inside its limit. Among the slices'
+sinks alone it is 41.5 ps, so the rest comes from the top's own registers
+against the slices, and a repair that moves a spine register's clock must
+keep that in view.
+
+A trial with global-route estimates (a full ``global_route`` ahead of
+``-start_incremental``, ``estimate_parasitics -global_routing``, then the
+extracted wires, and a 40 ps margin) did not serve either. Under those
+estimates the repair reached only +7.8 ps (481 cells resized, 295 of them to
+a faster threshold voltage, ``RSZ-0062 Unable to repair all setup
+violations``), and the incremental global routing after it stopped with
+``GRT-0116 Global routing finished with congestion``. The full global route
+printed no report in that session, so it is not known what it started from.
