@@ -229,6 +229,28 @@ hold is not meaningful. Area is standard-cell area without macros.
      - 0 router markers; sign-off DRC, LVS and routing clean
      - 4,289.8
      - :doc:`top_route`
+   * - S5
+     - slice
+     - ``1517fba``
+     - ``make signoff`` from a clean clone: GDS, SIGNOFF PASS
+     - +10.3
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 2,588.7
+     - :doc:`make_signoff`
+   * - T21
+     - top
+     - ``1517fba``
+     - ``make signoff``: routed (T18's database exactly), ECO killed by the kernel
+     - 
+     - 
+     - 
+     - 0
+     - 0 router markers after routing
+     - 
+     - :doc:`make_signoff`
    * - M1
      - both
      - ``e4d5e31``

@@ -140,3 +140,35 @@ runs above. Line and branch coverage are 99.5% and 99.4% at the top and 100%
 at the slice, above the 90% target, and CI runs coverage at both levels on
 every landing. A later RTL change needs a reason from a report, a review or a
 failing test.
+
+Second make signoff run (S5, T21)
+---------------------------------
+
+``RECORD=1 make signoff`` ran again on a clean clone at ``1517fba``, with an
+empty build folder. The slice (S5) was built to GDS in 26 minutes and its
+``signoff run`` gave the same verdict and figures as S4:
+
+.. code-block:: text
+
+   SIGNOFF PASS iopmp_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   figures: ... synth_cells=22424 ... cell_area_um2=2588.7 ... setup_slack_ns=0.010303 hold_slack_ns=0.011048
+
+The top (T21) was built from synthesis to detailed routing in two hours.
+Its router passes (9,211, 1,883, 1,344, 51, 1, 1, 0) equal T18's, and its
+routed database is byte for byte T18's ``5_route.odb`` (the same SHA-1).
+Its final stage then ran the ECO of that commit, whose first router pass
+equalled T19's (9,391 markers). In the second pass the kernel killed it:
+
+.. code-block:: text
+
+   Command terminated by signal 9
+   Elapsed time: 31:40.21[h:]min:sec. CPU time: user 13104.51 sys 574.58 (719%). Peak memory: 24700488KB.
+   FAIL top, see build/signoff-logs/top.log
+
+Another top's ECO router was running beside it with about 24 GB of its own,
+on a machine with 47 GB. Two routers of the top must not run at once. The
+run therefore gave no top GDS, no top sign-off and none of the own checks.
+Since the route is reproduced exactly, T20 (the final stage of ``5477ec4``
+on the same routed database) stands for what the present flow gives; its
+sign-off and own checks are in :doc:`top_route`. A complete ``make signoff``
+run of the present commit is still to be made.

@@ -10,58 +10,55 @@ logic is the spine, and eight mirrored instances of the hardened slice
 
 ![Routed top: eight slices beside the spine, the south block at the bottom](runs/iopmp_layout.png)
 
-The picture is the routed top of run T18 in [runs](runs/index.rst), drawn
+The picture is the routed top of run T20 in [runs](runs/index.rst), drawn
 by `make picture` from its final database: slice outlines and pins, the
 spine and south block filled by their M2 rails.
 
 ## Status
 
-The design is not signed off. The slice is: a clean `make signoff` run
-(S4, commit `0636cc6`) built it from a fresh clone to GDS, and `signoff run`
-gave SIGNOFF PASS with an empty pending list. The top now routes clean.
-Run T16 (commit `e4afd79`) took it to GDS and through its first full
-`signoff run`, which failed on a 43.6 ps setup miss, six slew pins over
-320 ps, 86 V1.S.3 markers in the south block, two missing configuration
-entries (since added) and the missing record. Flat timing of T16 met hold
-and every clock target and missed setup by 20.6 ps on nine probe paths.
-The flow now repairs slew, setup and hold as an ECO on the routed top, and
-the top's grid has the M2 rails that cleared V1.S.3 in the slice.
-Run T18 (commit `dd9be78`) built the top again with both changes and
-routed it clean, and V1.S.3 fell from 86 markers to 8. Its ECO, however,
-put a delay cell on a spine repeater (setup -209.4 ps), because the final
-stage loads none of the flow's barred cells, and its closing extraction
-dropped every routing patch before the database was written (20,322
-V1.M2.EN.2 markers and more). Both are fixed (commits `bba6d2f` and
-`63f81f9`); with the barred cells passed in, the same repair reached
-+15.0 ps before routing, but the repaired top has not been routed again.
-The top is therefore not signed off, and no `make signoff` run has yet
-built the top as it now stands.
+The design is not signed off. The slice is: clean `make signoff` runs
+(S4 at `0636cc6`, S5 at `1517fba`) built it from a fresh clone to GDS, and
+`signoff run` gave SIGNOFF PASS with the same figures both times. The top is
+routed, and its sign-off has one open item: setup misses by 19.3 ps on 12
+endpoints inside the spine (run T20, the final stage of `5477ec4` on the
+routed database of T18). Its routing, DRC, LVS, IR drop, electrical limits,
+clocks, equivalence, simulations, coverage and mutants pass. Flat timing
+across both levels misses setup on the same path and meets hold and every
+clock target, with the spread of `clk` at FF 0.1 ps inside its limit.
+
+The last `make signoff` run (S5, T21) rebuilt the top from a clean clone to
+a routed database identical byte for byte to T18's, but its final stage was
+killed by the kernel for memory while another top's router was running, so
+that run produced no top GDS and no top sign-off. T20 applies the present
+final stage to that same database. A complete `make signoff` run of the
+present commit is still to be made.
 The RTL is frozen as of commit `b862a33` (see
 [the run record](runs/make_signoff.rst)).
 
-Slice figures are from S4 and top figures from T16
-([runs/top_route.rst](runs/top_route.rst)) unless marked.
+Slice figures are from S4 and S5 (commits `0636cc6` and `1517fba`), and top
+and flat figures from T20 (commit `5477ec4`, whose flow and RTL the present
+commit keeps unchanged; [runs/top_route.rst](runs/top_route.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock | 937 ps, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | slice +10.3 ps setup, +11.0 ps hold (FF); top -43.6 ps setup, +9.7 ps hold (FF); flat -20.6 ps setup, +9.7 ps hold (FF); all extracted | S4, T16 |
+| Main clock | 937 ps, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | slice +10.3 ps setup, +11.0 ps hold (FF); top -19.3 ps setup, +2.4 ps hold; flat -19.3 ps setup, +10.2 ps hold (FF); all extracted | S4, S5, T20 |
 | Latency, request to response, no contention | at most 12 cycles | 11 cycles | bench `latency` |
 | Throughput | one check per cycle | 100.0000% over 10,240 cycles | bench `workload` |
-| Slice cells | about 21,000 planned | 22,424 at `STAGES` = 4 | S4 |
-| Spine cells | about 13,000 planned | 27,520 placed, 4,093 of them hold buffers; 184,462 cells at both levels | T16 |
+| Slice cells | about 21,000 planned | 22,424 at `STAGES` = 4 | S4, S5 |
+| Spine cells | about 13,000 planned | 27,583 placed, 4,115 of them hold buffers; 215,487 cells at both levels | T20, `scripts/cell_checks` |
 | Slice starting utilization | 54%, 1.5:1, short edge on the spine | 54.01%, 157.680 x 105.840 um, west edge 105.840 um | S4 |
-| Top outline | from the slices | 365.040 x 522.720 um | T16 |
-| Channels between slices | at most 12 um | 10.8 um | T16, `scripts/cell_checks` |
-| Insertion delay | at most 595 ps | 539.1 ps largest, flat, SS | T16, `scripts/flat_timing` |
-| Skew | 80 ps in a slice, 100 ps across levels | 54.0 ps in a slice, 87.6 ps across levels, flat, SS | T16, `scripts/flat_timing` |
-| Clock slew | 60 ps at TT | slice 42.5 ps, top 46.3 ps | S4, T16 |
-| Hold buffers | under 10% of cell area | slice 3.2%, top 6.97%, flat 3.86% | S4, T16, `scripts/cell_checks` |
-| SLVT share | at most 28% of cells | 0% | S4, T16, `scripts/cell_checks` |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.32%, top 1.463% | S4, T16 |
-| Mutants | 26 of 30, 14 of 20 | top 26/30 and 18/20, slice 30/30 and 16/20 | S4, T16, CI |
+| Top outline | from the slices | 365.040 x 522.720 um | T20 |
+| Channels between slices | at most 12 um | 10.8 um | T20, `scripts/cell_checks` |
+| Insertion delay | at most 595 ps | 545.3 ps largest, flat, SS | T20, `scripts/flat_timing` |
+| Skew | 80 ps in a slice, 100 ps across levels | 54.0 ps in a slice (SS), 91.1 ps across levels at SS and 99.9 ps at FF, flat | T20, `scripts/flat_timing` |
+| Clock slew | 60 ps at TT | slice 42.5 ps, top 39.0 ps | S4, T20 |
+| Hold buffers | under 10% of cell area | slice 3.22%, top 7.00%, flat 3.87% | T20, `scripts/cell_checks` |
+| SLVT share | at most 28% of cells | 0% | T20, `scripts/cell_checks` |
+| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.32%, top 1.463% | S4, T20 |
+| Mutants | 26 of 30, 14 of 20 | top 26/30 and 18/20, slice 30/30 and 16/20 | S4, T20, CI |
 | RTL coverage | 90% of lines and branches | top 99.5% and 99.4%, slice 100% and 100% | S4, CI |
-| DRC, LVS | no class of error beyond a stock block's | slice clean; top LVS clean, 86 V1.S.3 markers (T16), 8 V1.S.3 and the ECO's missing patches (T18) | S4, T16, T18 |
-| Scan | every chain shifts | ten chains of the routed top and slices shift; a cut chain is refused | T16, `scripts/scan_shift_sim` |
+| DRC, LVS | no class of error beyond a stock block's | slice clean; top clean (DRC on 393 of 1,961 windows, as `signoff` samples them) | S4, T20 |
+| Scan | every chain shifts | ten chains of the routed top and slices shift; a cut chain is refused | T20, `scripts/scan_shift_sim` |
 
 Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`),
 the review table (`doc/design_review.rst`), the reference model, the RTL at
@@ -70,18 +67,21 @@ coverage at both levels in CI, scan insertion at both levels with the scan
 shift simulation, the four-state start-up check, the slice's flow to GDS and
 its sign-off (SIGNOFF PASS), the slice's hand-off views (abstract with pin
 cut-outs, Liberty for each corner from its own session), the top's clock
-trunk and padding, the top's routing and GDS, the flat timing run with the
-clock arrival table, and `make signoff`.
+trunk and padding, the top's routing, ECO stage and GDS, the top's routing,
+DRC, LVS, IR and electrical sign-off, the flat timing run with the clock
+arrival table, and `make signoff`.
 
-Open: the top's sign-off. The items stand in `signoff/pending`: setup and
-the slew and capacitance limits at the top, which the repaired ECO has to
-show in a routed run, the routing, DRC and LVS items of T18 that the ECO's
-closing extraction caused, and flat timing of a repaired top. Then one
-`make signoff` run must build both levels from a clean clone as they now
-stand. The bench's open weakness is control mutant 109 of the top's draw (stage
-0's check flag in slice 5 reset to 1); the reasons why the other survivors
-show at no legal stimulus are given in [runs/mutants.rst](runs/mutants.rst). The spine has 27,520 cells against the
-13,000 planned, 4,093 of them hold buffers (6.97% of its cell area).
+Open: setup at the top and in flat timing, listed in `signoff/pending`
+(-19.3 ps, T20). The ECO's repair saw those paths at +25 ps or better and
+then routed every net again; its estimates for the nets that it repairs need
+to come closer to their routed wires, or a second round must follow. Then
+one `make signoff` run of the present commit must complete. The bench's
+open weakness is control mutant 109 of the top's draw (stage 0's check flag
+in slice 5 reset to 1); [runs/mutants.rst](runs/mutants.rst) gives the
+reading of the RTL by which it changes no port, which no proof has
+confirmed, and the reasons why the other survivors show at no legal
+stimulus. The spine has 27,583 cells against the 13,000 planned, 4,115 of
+them hold buffers (7.00% of its cell area).
 
 ## Tools
 
