@@ -452,6 +452,19 @@ sinks alone it is 41.5 ps, so the rest comes from the top's own registers
 against the slices, and a repair that moves a spine register's clock must
 keep that in view.
 
+By the RTL the failing path is a single-cycle path. ``u_ring_main`` loads
+``access_addr`` and raises its one-cycle ``access_valid`` at the same edge,
+and the sequencer takes the source table's word into ``held_entry`` at the
+next one, through the address subtraction and the 256-row read multiplexer.
+A ring access has no tight latency, so taking that word one cycle later in
+the sequencer would give the path two cycles. That is an RTL change which
+this report calls for, and it rebuilds the whole top.
+
+A second round of the same ECO, tried by giving the final stage T20's
+database as its routed input, stopped before its repair with
+``[ERROR EST-0104] inconsistent parasitics state``. The cause was not
+investigated.
+
 A trial with global-route estimates (a full ``global_route`` ahead of
 ``-start_incremental``, ``estimate_parasitics -global_routing``, then the
 extracted wires, and a 40 ps margin) did not serve either. Under those

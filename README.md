@@ -74,7 +74,10 @@ arrival table, and `make signoff`.
 Open: setup at the top and in flat timing, listed in `signoff/pending`
 (-19.3 ps, T20). The ECO's repair saw those paths at +25 ps or better and
 then routed every net again; its estimates for the nets that it repairs need
-to come closer to their routed wires, or a second round must follow. Then
+to come closer to their routed wires, or a second round must follow. The
+path is a single cycle by the RTL, and taking the source table's word one
+cycle later in the sequencer would give it two
+([runs/top_route.rst](runs/top_route.rst)). Then
 one `make signoff` run of the present commit must complete. The bench's
 open weakness is control mutant 109 of the top's draw (stage 0's check flag
 in slice 5 reset to 1); [runs/mutants.rst](runs/mutants.rst) gives the
