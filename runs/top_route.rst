@@ -472,4 +472,4 @@ estimates the repair reached only +7.8 ps (481 cells resized, 295 of them to
 a faster threshold voltage, ``RSZ-0062 Unable to repair all setup
 violations``), and the incremental global routing after it stopped with
 ``GRT-0116 Global routing finished with congestion``. The full global route
-printed no report in that session, so it is not known what it started from.
+printed no report in that run, so it is not known what it started from.
