@@ -63,3 +63,8 @@ min = 99.99
 figure = "idle_latency_over_stages"
 value = "bench_max_idle_latency_cycles - bench_stages"
 max = 8
+
+# outline of four slice pairs, the spine and the south block, with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 191000

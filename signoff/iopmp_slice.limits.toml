@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at the 54% starting utilization, 1.5:1, short edge on the spine
+[[goal]]
+figure = "die_area_um2"
+max = 16700
