@@ -355,6 +355,14 @@ which its response is presented, so one that arrives at that same edge still
 sets ``overrun``. ``ring_out_valid`` and ``ring_out_error`` are 0 and
 ``ring_out_data`` is 0 when no response is presented.
 
+The time from an access to its response is not fixed. It covers the crossing
+into the ``clk`` domain and back, the wait for any write's hold (see
+`Ordering`_), and the main side's own steps. A read of ``SOURCE`` takes three
+cycles of ``clk`` on the main side, from the cycle in which the main side
+takes the access to the edge at which its answer is registered, because the
+source table is read through a register for each group of 16 rows before the
+answer register.
+
 Register map
 ^^^^^^^^^^^^
 

@@ -258,6 +258,7 @@ module iopmp
 
   // issue register
   logic [2:0]             issue_kind;
+  logic                   source_write;
   logic [PORT_W-1:0]      issue_port;
   logic [TAG_W-1:0]       issue_tag;
   logic [ADDR_W-1:0]      issue_addr;
@@ -293,6 +294,7 @@ module iopmp
     .slot_hold         (slot_hold),
     .slot_issue        (slot_issue),
     .issue_kind        (issue_kind),
+    .issue_source_write (source_write),
     .issue_port        (issue_port),
     .issue_tag         (issue_tag),
     .issue_addr        (issue_addr),
@@ -308,13 +310,11 @@ module iopmp
   );
 
   // source table and range
-  logic                   source_write;
   logic [DOMAIN_W:0]      check_row;
   logic [GRANULE_W-1:0]   range_first;
   logic [GRANULE_W-1:0]   range_last;
   logic                   range_illegal;
 
-  assign source_write = issue_kind == KIND_SOURCE;
 
   iopmp_source_table u_source_table (
     .clk          (clk),

@@ -25,6 +25,7 @@ module iopmp_arbiter
   output logic                             slot_issue,
 
   output logic [2:0]                       issue_kind,
+  output logic                             issue_source_write,
   output logic [$clog2(PORTS)-1:0]         issue_port,
   output logic [TAG_W-1:0]                 issue_tag,
   output logic [ADDR_W-1:0]                issue_addr,
@@ -105,11 +106,15 @@ module iopmp_arbiter
     end
   end
 
+  // issue_source_write copies the source kind, decoded ahead of the register, which keeps
+  // the kind decode off the path to the 256 clock gate enables of the source table
   always_ff @(posedge clk) begin
     if (reset) begin
       issue_kind <= KIND_NONE;
+      issue_source_write <= 1'b0;
     end else begin
       issue_kind <= kind_next;
+      issue_source_write <= kind_next == KIND_SOURCE;
     end
   end
 

@@ -37,7 +37,8 @@ module iopmp_sequencer
     STATE_PROBE,
     STATE_DECIDE,
     STATE_PAIR,
-    STATE_SOURCE
+    STATE_SOURCE,
+    STATE_SOURCE_READ
   } state_t;
 
   state_t state;
@@ -195,11 +196,12 @@ module iopmp_sequencer
               state <= STATE_PROBE;
             end else if (source_hit && access_write) begin
               state <= STATE_SOURCE;
+            end else if (source_hit) begin
+              state <= STATE_SOURCE_READ;
             end else begin
               access_done <= 1'b1;
-              access_error <= !source_hit;
-              answer_data <= source_hit;
-              held_entry <= source_word;
+              access_error <= 1'b1;
+              answer_data <= 1'b0;
             end
           end
         end
@@ -254,6 +256,15 @@ module iopmp_sequencer
               answer_data <= 1'b0;
             end
           end
+        end
+
+        // the table's read register was loaded at the end of the idle cycle
+        STATE_SOURCE_READ: begin
+          state <= STATE_IDLE;
+          access_done <= 1'b1;
+          access_error <= 1'b0;
+          answer_data <= 1'b1;
+          held_entry <= source_word;
         end
 
         STATE_SOURCE: begin

@@ -16,7 +16,12 @@ module iopmp_source_table
   output logic [DOMAIN_W:0]   read_row
 );
 
+  localparam int GROUP_ROW_W = 4;
+  localparam int GROUP_W = SOURCE_W - GROUP_ROW_W;
+  localparam int GROUPS = SOURCES >> GROUP_ROW_W;
+
   logic [DOMAIN_W:0] rows [SOURCES];
+  logic [DOMAIN_W:0] group_row [GROUPS];
 
   // rows
   for (genvar source = 0; source < SOURCES; source++) begin : g_row
@@ -47,6 +52,15 @@ module iopmp_source_table
 
   // read ports
   assign check_row = rows[check_index];
-  assign read_row = rows[read_index];
+
+  // the ring's read goes through a register a group of 16 rows, because one 256-row
+  // multiplexer from the held address into the sequencer did not fit in a cycle
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    always_ff @(posedge clk) begin
+      group_row[group] <= rows[{GROUP_W'(group), read_index[GROUP_ROW_W-1:0]}];
+    end
+  end
+
+  assign read_row = group_row[read_index[SOURCE_W-1:GROUP_ROW_W]];
 
 endmodule
