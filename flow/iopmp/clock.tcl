@@ -70,8 +70,37 @@ utl::info FLW 942 [format "trunk of %d stations to %.1f um, split to taps at %s 
 detailed_placement
 global_connect
 
-# mean slow-corner arrival at the spine's registers, and at the slices' registers through their pins
+# the tree builder clocks the subtrees below the wide clock gates (merge, broadcast, issue slot) about 25 ps
+# ahead of the spine's other registers, so a leaf net whose registers stand more than LEAF_PAD_PS ahead of
+# the spine's median at the slow corner gets a pad buffer in front of them
 source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaves {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  if {[[[$pin instance] cell] name] eq "iopmp_slice"} {
+    continue
+  }
+  set leaf [[[sta::sta_to_db_pin $pin] getNet] getName]
+  dict lappend leaves $leaf [list $pin [sta::time_sta_ui [dict get $corners slow]]]
+}
+set times [lsort -real [lmap entry [concat {*}[dict values $leaves]] {lindex $entry 1}]]
+set median [lindex $times [expr {[llength $times] / 2}]]
+set leaf_pads 0
+dict for {leaf entries} $leaves {
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+  if {$mean > $median - $::env(LEAF_PAD_PS)} {
+    continue
+  }
+  set pins [lmap entry $entries {lindex $entry 0}]
+  insert_buffer -buffer_cell $::env(PAD_CELL) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+    -buffer_name clock_leaf_pad_$leaf_pads -net_name clock_leaf_pad_${leaf_pads}_net
+  incr leaf_pads
+}
+utl::info FLW 946 [format "%d of %d spine leaf nets padded, median arrival %.1f ps" $leaf_pads [dict size $leaves] $median]
+detailed_placement
+
+# mean slow-corner arrival at the spine's registers, and at the slices' registers through their pins
 set file [open $::env(SLICE_VIEWS)/iopmp_slice_slow_insertion.txt]
 set ::slice_insertion [string trim [read $file]]
 close $file
@@ -94,21 +123,23 @@ lassign [clock_means] spine slices
 utl::info FLW 943 [format "before padding: spine registers %.1f ps, slice registers %.1f ps (%.1f ps inside the slice)" \
   $spine $slices $::slice_insertion]
 
-# the earlier side is padded at the root of its branch, one buffer at a time, until both meet within half a buffer
+# the earlier side is padded at the root of its branch, one buffer at a time, until the spine's mean stands
+# CLOCK_SPINE_OFFSET_PS after the slices' within half a buffer
 set pad_cell $::env(PAD_CELL)
+set offset $::env(CLOCK_SPINE_OFFSET_PS)
 set pads 0
-while {abs($slices - $spine) > $::env(PAD_TOLERANCE_PS) && $pads < 40} {
+while {abs($spine - $slices - $offset) > $::env(PAD_TOLERANCE_PS) && $pads < 40} {
   set loads {}
   foreach iterm [$root getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set trunk [regexp {^clock_(trunk_1|pad_trunk_\d+)$} [[$iterm getInst] getName]]
-    if {$trunk == ($slices < $spine)} {
+    if {$trunk == ($slices + $offset < $spine)} {
       lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
-  set side [expr {$slices < $spine ? "trunk" : "spine"}]
+  set side [expr {$slices + $offset < $spine ? "trunk" : "spine"}]
   insert_buffer -buffer_cell $pad_cell -net [get_nets [$root getName]] -load_pins $loads \
     -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu + 3 + $pads}]] \
     -buffer_name clock_pad_${side}_$pads -net_name clock_pad_${side}_${pads}_net

@@ -53,6 +53,13 @@ export TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export TRUNK_STEP_UM = 90
 export PAD_CELL = BUFx4_ASAP7_75t_L
 export PAD_TOLERANCE_PS = 15
+export LEAF_PAD_PS = 13
+
+# the placement estimate puts the slices' registers 23 ps too early against the spine's at the slow corner (T18
+# at the tree, T20 routed and extracted), and the spine's padding is all cells, which speed up more at FF than
+# the trunk's wires; a spine 35 ps after the slices in the estimate stands about 8 ps after them once routed at
+# SS and keeps the spread across levels near 80 ps at FF (runs/top_clock.rst)
+export CLOCK_SPINE_OFFSET_PS = 35
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW)/route_layers.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L
 
