@@ -1,0 +1,437 @@
+Integration notes
+=================
+
+Dividend-IOPMP is delivered to the chip as one hard block, ``iopmp``, of
+365.040 x 522.720 um in ASAP7. It holds the spine and eight placed instances
+of the hardened slice ``iopmp_slice`` (``u_slice_0`` to ``u_slice_7``), so the
+chip places one macro. The slice's own views are delivered beside the top's
+for flat timing across both levels. The main clock ``clk`` runs at 1,067 MHz
+(period 937 ps) and the register ring clock ``ring_clk`` at 100 MHz,
+asynchronous to it. What is seen at the ports is specified in the interface
+document.
+
+Each figure below names the recorded run that it comes from, in brackets or
+in a column of its own. T20 is the routed top with its ECO stage, built on
+the slice of run S4. The runs are described in the run table. The block is
+not signed off, and the open items are listed under `What is not signed
+off`_.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views into ``build/handoff`` from the final
+databases of both levels and from the outputs of the sign-off runs on them.
+``BUILD`` can name another flow tree, whose sign-off and flat timing folders
+are then taken from beside it, ``HANDOFF_DIR`` another output folder, and
+``HANDOFF_RUN`` the run's name for the pin plan. Before anything is written,
+the hashes in each sign-off report must match the database, the GDS and the
+slice views that the hand-off reads. The target fails on a missing or empty
+input or view, and ends by listing every view with its size. Nothing that it
+builds is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Content
+   * - ``iopmp/iopmp.gds``
+     - assembled top; each slice is a placed ``iopmp_slice`` cell with the
+       slice's full layout, checked against the database's placements and
+       against the slice's own GDS
+   * - ``iopmp/iopmp.lef``
+     - abstract of the top: signal pins on M5, supply pins on M9, and an
+       obstruction on every layer from M1 to M9 with the signal pins cut out
+   * - ``iopmp/iopmp_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - timing model of the top in the ``func`` mode, one corner a session,
+       on sign-off's extraction and without drivers on the ports
+   * - ``iopmp/iopmp_slow_insertion.txt`` and the same for each corner
+     - mean insertion delay from the ``clk`` pin to the spine's registers, in
+       ps
+   * - ``iopmp/iopmp.v``, ``iopmp/iopmp.pg.v``
+     - netlist, and the netlist with supply connections
+   * - ``iopmp/iopmp_SS.spef``, ``_FF.spef``, ``_TT.spef``
+     - sign-off's extraction; the ASAP7 rules have one process corner, so the
+       three files hold the same parasitics
+   * - ``iopmp/iopmp_func.sdc``, ``iopmp/iopmp_shift.sdc``
+     - constraints of each mode resolved on the final database at SS and FF,
+       with every port budget referred to the register nearest the mean clock
+       arrival
+   * - ``iopmp_slice/``
+     - the same set for the slice; its abstract and Liberty are the views that
+       the top was built and signed off against
+   * - ``flat/``
+     - the flat timing reports of both levels: clock arrival at every slice
+       port register and SRAM clock pin with its spread, slack by check, and
+       the summary
+   * - ``pin_plan.rst``
+     - the pin plan tables below
+
+Times are in ps and capacitances in fF, the units of the ASAP7 libraries.
+The PDK gives the SRAM ``fakeram7_64x256`` an abstract and no layout, so both
+GDS files carry it as an empty cell. A chip that needs a complete layout must
+supply one for that cell.
+
+Pin plan
+--------
+
+The fabric's buses and the ring enter the top on its south edge on M5, in the
+fabric's order and split about the spine's axis. The clock, both resets, the
+scan enable and the scan ports stand between the two halves on the axis,
+beside the clock root. Each pin is 0.024 x 0.240 um on an M5 track. The
+supply enters from above through the M9 straps, which are the block's supply
+pins.
+
+The slice's pins sit on M4 along its west edge in the plain orientation (R0),
+in the spine's bus order from south to north. The west slices (even indices)
+are mirrored about the vertical axis (MY), which puts their pins on the east
+edge at the same heights, so one pin plan serves both columns. The tables
+below are generated from the final database of the run that they name, by
+``make pin-plan``.
+
+.. include:: generated/pin_plan.rst
+
+Budgets
+-------
+
+Top ports
+^^^^^^^^^
+
+The budgets of the request, response and ring ports are the specification's,
+and those of the scan ports are the block's own. Each one is the part of the
+cycle that lies outside the block, counted from the mean arrival of the
+port's clock at the block's registers, so a chip tree that is balanced to
+that arrival launches and captures at the same time as the block. Every
+input is taken as driven by a ``BUFx2_ASAP7_75t_L`` and every output as
+loaded with 10 fF. In the ``shift`` mode ``clk`` runs at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - Ports
+     - Clock
+     - ``func``, max and min (ps)
+     - ``shift``, max and min (ps)
+   * - ``reqN_*`` inputs
+     - ``clk``
+     - 375 and 0 input delay
+     - 5,000 and 0
+   * - ``reqN_ready``, ``rspN_*``
+     - ``clk``
+     - 420 and 0 output delay
+     - 5,000 and 0
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 5,000 and 0, half the ring period
+     - 5,000 and 0
+   * - ``scan_in``, ``scan_out`` of chains 0 and 2 to 9
+     - ``clk``
+     - 93.7 and 0, a tenth of the period
+     - 5,000 and 0
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - ``ring_clk``
+     - 5,000 and 0
+     - 5,000 and 0
+   * - ``scan_en``
+     - ``clk``
+     - held at 0
+     - 5,000 and 0
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - at most 937 of wire to the synchronizers, no hold requirement
+     - the same
+
+The main scan ports carry no data in the ``func`` mode, and their wires to
+the far slices take most of a cycle, so they keep only a tenth of the period
+outside. Flat timing of T20 meets every output budget, with the least setup
+slack +164.2 ps at ``scan_out[9]`` (SS) and the least hold slack +28.1 ps at
+``rsp2_tag[5]`` (FF).
+
+Slice ports
+^^^^^^^^^^^
+
+Every slice port is registered on the slice side, so each cycle is split
+between the spine and the slice. The budgets are derived in the plan
+(section Port budgets) from the worst of the eight placed contexts, pair 3 at
+the far end of the spine. The outside part of an input is the broadcast
+register's clock to output and the haul up the spine. The earliest broadcast
+reaches pair 0's inputs 57 ps after the edge at the fast corner (T10), so the
+slice counts on 30 ps and leaves 27 ps for the skew between the top's
+broadcast registers and the slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 22 24
+
+   * - Slice ports
+     - Outside the slice, ``func``
+     - Inside, after 28 ps uncertainty
+     - ``shift``
+   * - ``check_*``, ``entry_*``, ``reset``, ``scan_en``, ``scan_in``
+     - 600 ps max, 30 ps min
+     - 309 ps
+     - 5,000 ps max, 30 ps min
+   * - ``result_*``, ``scan_out``
+     - 600 ps max, 0 ps min
+     - 309 ps
+     - 5,000 ps max, 0 ps min
+
+The paths between the spine and the slices meet timing in all eight contexts
+in the flat timing of T20, which reads every slice's netlist and extraction in
+place:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Paths between spine and slices, flat (T20)
+     - SS
+     - FF
+   * - setup into the slices
+     - +130.6 ps
+     - +438.7 ps
+   * - hold into the slices
+     - +114.2 ps
+     - +10.2 ps
+   * - setup out of the slices
+     - +15.2 ps
+     - +314.9 ps
+   * - hold out of the slices
+     - +104.1 ps
+     - +84.3 ps
+
+The flat timing script writes the budget that each of the eight contexts
+uses, per slice and port group, to ``build/signoff-own/flat/port_budgets.txt``.
+T20's outputs have no such table, so it is not reproduced here.
+
+Clocks
+------
+
+The ``clk`` pin is the root of the block's tree. A BUFx16f root buffer beside
+the pin drives the spine's own tree and a trunk up the spine to four pair
+taps, and each tap drives the ``clk`` pins of two slices. The request,
+response and ring ports are registered in the spine, and their budgets are
+referred to the mean arrival at the spine's registers. That mean is the
+insertion delay against which the chip's tree balances the ``clk`` pin, and
+the Liberty views carry it in their arcs. The slices' registers are reached
+later than the spine's, as the flat ranges below show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - ``clk`` insertion delay from the pin
+     - SS
+     - FF
+     - Run
+   * - mean at the spine's registers, timing view without a port driver
+     - 438.4 ps
+     - 258.1 ps
+     - T20, ``make handoff``
+   * - mean at the spine's registers, with the SDC's BUFx2 on ``clk``
+     - 450.0 ps
+     - 264.2 ps
+     - T20, sign-off
+   * - spine's sinks, flat, with the BUFx2
+     - 454.2 to 521.7 ps
+     - 264.1 to 305.8 ps
+     - T20, flat timing
+   * - slices' flops and SRAM clock pins, flat, with the BUFx2
+     - 481.2 to 545.3 ps
+     - 322.4 to 363.9 ps
+     - T20, flat timing
+   * - spread over every sink (limit 100 ps)
+     - 91.1 ps
+     - 99.9 ps
+     - T20, flat timing
+   * - spread inside one slice (limit 80 ps)
+     - 54.0 ps
+     - 34.2 ps
+     - T20, flat timing
+   * - slice's own mean from its ``clk`` pin, timing view
+     - 184.6 ps
+     - 113.3 ps
+     - S4, slice views
+
+The typical view gives 323.8 ps (T20, ``make handoff``). Insertion stays
+under the 595 ps limit at every sink. The clock slew at the registers is at
+most 39.0 ps in the spine (T20) and 42.5 ps in the slice (S4), at TT against
+a limit of 60 ps. Inside the block the tree is timed with 28 ps of setup and
+8 ps of hold uncertainty and 5% on-chip variation, so jitter and chip-level
+variation at the ``clk`` pin must stay within those.
+
+``ring_clk`` runs at 100 MHz from its own pin, asynchronous to ``clk``, and
+clocks the ring side of the spine, whose flops form scan chain 1. Its sinks are reached 116.5 to
+130.2 ps after the pin at SS and 63.4 to 78.0 ps at FF (T20, flat timing),
+and its mean at the registers is 114.6 ps at SS and 67.1 ps at FF (T20,
+sign-off). The crossings between the two clocks are toggle handshakes behind
+two-flop synchronizers, bounded to one main period of wire.
+
+In the ``shift`` mode both clocks run at 100 MHz on the same trees, so the
+arrivals above hold in both modes.
+
+Power and supply
+----------------
+
+Power is taken at TT on the testbench's sustained workload run, which issues
+one check per cycle, with the activity of a simulation without cell delays,
+so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Value
+     - Run
+   * - whole block, estimate
+     - 226.5 mW
+     - T20
+   * - eight slices, each at its own run's figure, estimate
+     - 218.5 mW (27.31 mW a slice)
+     - T20, S4
+   * - four SRAMs of one slice, estimate
+     - 24.24 mW
+     - T20, slice sign-off
+   * - spine cells, of which 3.14 mW in the clock network
+     - 8.05 mW
+     - T20
+
+The supply enters on the M9 straps, 17 for ``VDD`` and 17 for ``VSS``, each
+1.6 um wide, at a 21.6 um pitch over the whole height of the block. The chip
+feeds them from its bumps over the block. M8 straps below them run across
+the block at the same pitch, and M7 straps reach each slice's M6 supply
+pins. The static IR limit of 3% per rail is shared as 2.0% at the top and
+1.0% in the slice, because the two drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Static IR drop, ideal supplies on the M9 pins
+     - Drop
+     - Share
+     - Run
+   * - top, ``VSS`` (worst at ``u_slice_4``), estimate
+     - 1.463%, 10.2 mV
+     - 2.0%
+     - T20
+   * - top, ``VDD`` (worst at ``u_slice_2``), estimate
+     - 1.450%, 10.1 mV
+     - 2.0%
+     - T20
+   * - slice, estimate
+     - 0.32%, 2.26 mV
+     - 1.0%
+     - S4, T20 slice sign-off
+
+Resets
+------
+
+Both reset pins are asynchronous and active low, and each is synchronized
+into both clock domains inside the block. No port accepts a transfer while
+the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Pin
+     - Minimum length
+     - Timing
+   * - ``rst_n``
+     - 60 ns low, six cycles of ``ring_clk`` at its nominal period, while both
+       clocks run
+     - at most 937 ps of wire to the synchronizers, asserted and released at
+       any phase
+   * - ``ring_rst_n``
+     - the same
+     - the same
+
+After ``rst_n`` rises, the block clears every entry of every domain before it
+accepts a request, and every ``reqN_ready`` stays 0 until then. The interface
+document bounds this walk at 100 cycles of ``clk``. In every testbench run of
+T20's sign-off, 12 runs with up to 11 main resets each, the first
+``reqN_ready`` of 1 came 69 cycles of ``clk`` after ``rst_n`` rose. A ring
+access other than to ``STATUS`` during the walk is answered with an error.
+After ``ring_rst_n`` rises, ``ring_in_valid`` is ignored at the first two
+edges of ``ring_clk`` and always taken from the fourth (interface document,
+section Resets).
+
+Scan
+----
+
+The block has ten chains of ASAP7 ``SDFH`` scan flops. An ``SDFH`` flop
+shifts its inverted input, so a chain of an odd length inverts.
+Synchronizer flops are in no chain. Chain lengths are those of T20's
+stitched databases, and the shift times are at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 14 12 12 10 14
+
+   * - Chain
+     - Ports
+     - Holds
+     - Clock
+     - Flops
+     - Inverts
+     - Shift time
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - spine
+     - ``clk``
+     - 3,884
+     - no
+     - 38.84 us
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - spine
+     - ``ring_clk``
+     - 137
+     - yes
+     - 1.37 us
+   * - 2 to 9
+     - ``scan_in[k]``, ``scan_out[k]``
+     - slice ``k - 2``
+     - ``clk``
+     - 1,003 each
+     - yes
+     - 10.03 us
+
+``scan_en`` is 1 in the ``shift`` mode, where both clocks run at 100 MHz and
+it may arrive up to 5,000 ps after the clock edge. In the ``func`` mode it
+must be held at 0. Its setup is timed only at the shift period, so it must
+change only while ``clk`` runs at 100 MHz or is stopped. It also drives the
+test enable of every clock gate. The scan shift simulation of T20 shifted a pattern
+through all ten chains of the routed top and slices with no bit wrong.
+
+Estimates
+---------
+
+The SRAM has only a typical Liberty view, so sign-off derates its delays by
+10% and every figure that rests on it is an estimate: the slice's setup and
+hold margins on the SRAM paths, SRAM power, and the power and IR drop of the
+top and the slice. The top's own sign-off times each slice by its Liberty
+view and counts its power at the slice's own run, so top-level figures at
+the slice boundary are estimates as well. Flat timing reads the slices'
+netlists and extraction in place of the abstract, but its SRAM paths rest on
+the typical view too.
+
+What is not signed off
+----------------------
+
+- Setup at the top misses by 19.3 ps at SS in the ``func`` mode on 12
+  endpoints (TNS -96.2 ps), from the ring's held address through the source
+  table's read multiplexer to ``u_sequencer/held_entry`` (T20). Flat timing
+  misses on the same path by 19.3 ps on 8 endpoints (T20).
+- The spread of ``clk`` over every sink is 99.9 ps at FF against the limit of
+  100 ps (T20), which leaves no room for a change to the spine's clock.
+- No ``make signoff`` run of the present flow has completed. T20 ran the
+  present final stage on the routed database of T18.
+- Sign-off's DRC ran on 393 of the top's 1,961 windows (T20).
+- The SRAM has no layout and only a typical timing view.
+- The per-context port budget table of flat timing was not part of T20.
+- The views of T20 were built by ``make handoff`` outside a ``make signoff``
+  run.
