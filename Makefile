@@ -266,4 +266,4 @@ picture: $(TOP_KEYS)/final.done
 	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(TOP_DIR)/results/6_picture.def $(ROOT)/runs/iopmp_layout.png \
 	  $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
 	  $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/fakeram7_64x256.lef $(SLICE_DIR)/views/iopmp_slice.lef
-include flow/handoff.mk
+include $(ROOT)/flow/handoff.mk

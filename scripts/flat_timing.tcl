@@ -4,10 +4,57 @@ set top_spef $::env(FLAT_TOP_SPEF)
 set slice_spef $::env(FLAT_SLICE_SPEF)
 file mkdir $results
 
-# libraries and both netlists
+proc pin_timing {pin} {
+  lmap property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall
+                 slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+    get_property $pin $property
+  }
+}
+
 foreach library $::env(FLAT_LIBERTY) {
   read_liberty $library
 }
+
+# slice alone under its own constraints, which set the frame of its port budgets
+# its input and output delays count from the clock edge at the register that at_mean_arrival picks
+if {[info exists ::env(FLAT_SLICE_ALONE)]} {
+  read_verilog $::env(FLAT_SLICE_NETLIST)
+  link_design iopmp_slice
+  read_spef $slice_spef
+  set ::clock_tree_built 1
+  cd $root
+  source constraints/iopmp_slice.sdc
+  cd $results
+  set_operating_conditions -analysis_type on_chip_variation
+  set_cmd_units -time ps -capacitance fF
+
+  set chosen [array names ::clock_arrival::chosen clk,*]
+  if {[llength $chosen] != 1} {
+    error "the slice's constraints name [llength $chosen] reference registers for clk"
+  }
+  set reference $::clock_arrival::chosen([lindex $chosen 0])
+  set ports [open $results/ports.tsv w]
+  puts $ports [join [concat reference clk [get_full_name $reference] [pin_timing $reference]] \t]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name eq "clk"} continue
+    set direction [get_property $port direction]
+    puts $ports [join [concat $direction $name $name [pin_timing [sta::get_port_pin $port]]] \t]
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      error "the slice has no net named after its port $name"
+    }
+    foreach pin [get_pins -of_objects $net] {
+      set role [expr {[get_property $pin direction] eq "output" ? "driver" : "load"}]
+      if {($direction eq "input") == ($role eq "load")} {
+        puts $ports [join [concat $role $name [get_full_name $pin] [pin_timing $pin]] \t]
+      }
+    }
+  }
+  close $ports
+  exit
+}
+
 # the slice is read last, because a later module of the same name replaces an earlier one without a word
 read_verilog $::env(FLAT_TOP_NETLIST)
 read_verilog $::env(FLAT_SLICE_NETLIST)
@@ -195,6 +242,28 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 close $sinks
+
+# slice port pins in every placed context, named as in the slice alone
+# an output is timed at its driver and at every load outside the slice, where only the boundary paths pass
+set alone [open $::env(FLAT_SLICE_PORTS)]
+set alone_rows [lmap line [split [string trim [read $alone]] \n] { split $line \t }]
+close $alone
+set budget [open $results/budget.tsv w]
+foreach slice $slice_names {
+  foreach row $alone_rows {
+    lassign $row role port name
+    if {$role ni {reference load driver}} continue
+    set pin [get_pins $slice/$name]
+    puts $budget [join [concat $slice $role $port [get_full_name $pin] [pin_timing $pin]] \t]
+    if {$role ne "driver"} continue
+    foreach load [get_fanout -from $pin -flat -pin_levels 1] {
+      if {[string first $slice/ [get_full_name $load]] != 0} {
+        puts $budget [join [concat $slice outside $port [get_full_name $load] [pin_timing $load]] \t]
+      }
+    }
+  }
+}
+close $budget
 
 report_clock_skew -setup -digits $digits > $results/skew.rpt
 report_clock_skew -hold -digits $digits >> $results/skew.rpt
