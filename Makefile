@@ -263,7 +263,8 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 PYTHON_EXE ?= python3
 picture: $(TOP_KEYS)/final.done
 	DATABASE=$(TOP_DIR)/results/6_final.odb DEF=$(TOP_DIR)/results/6_picture.def openroad -no_init -exit $(ROOT)/scripts/write_def.tcl
-	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(TOP_DIR)/results/6_picture.def $(ROOT)/runs/iopmp_layout.png \
+	DATABASE=$(SLICE_DIR)/results/6_final.odb DEF=$(SLICE_DIR)/results/6_picture.def openroad -no_init -exit $(ROOT)/scripts/write_def.tcl
+	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(TOP_DIR)/results/6_picture.def $(SLICE_DIR)/results/6_picture.def $(ROOT)/runs/iopmp_layout.png \
 	  $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
 	  $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/fakeram7_64x256.lef $(SLICE_DIR)/views/iopmp_slice.lef
 include $(ROOT)/flow/handoff.mk
