@@ -421,6 +421,7 @@ module iopmp
   logic [PORT_W-1:0]      line_port;
   logic [TAG_W-1:0]       line_tag;
   logic [FAULT_W-1:0]     line_fault;
+  logic [$clog2(SLICES)-1:0] line_slice;
 
   assign issue_probe = issue_kind == KIND_PROBE;
 
@@ -433,21 +434,23 @@ module iopmp
     .in_port   (issue_port),
     .in_tag    (issue_tag),
     .in_fault  (spine_fault),
+    .in_slice  (target_slice),
     .out_valid (line_valid),
     .out_probe (line_probe),
     .out_port  (line_port),
     .out_tag   (line_tag),
-    .out_fault (line_fault)
+    .out_fault (line_fault),
+    .out_slice (line_slice)
   );
 
   // slices
+  // a probe's entry is selected by the spine's own copy of its slice, so the slices' entry valid flags stay open
   logic [SLICES-1:0]                           result_valid;
   logic [SLICES-1:0][HEAD_W-1:0]               result_head;
   logic [SLICES-1:0][LANE_RESULT_W-1:0]        result_carry;
   logic [SLICES-1:0][LANES*LANE_RESULT_W-1:0]  result_lanes;
   logic [SLICES-1:0]                           result_parity;
   logic [SLICES-1:0][TAIL_W-1:0]               result_tail;
-  logic [SLICES-1:0]                           result_entry_valid;
   logic [SLICES-1:0][ENTRY_W-1:0]              result_entry;
 
   iopmp_slice u_slice_0 (
@@ -467,7 +470,7 @@ module iopmp
     .result_lanes       (result_lanes[0]),
     .result_parity      (result_parity[0]),
     .result_tail        (result_tail[0]),
-    .result_entry_valid (result_entry_valid[0]),
+    .result_entry_valid (),
     .result_entry       (result_entry[0]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[2]),
@@ -491,7 +494,7 @@ module iopmp
     .result_lanes       (result_lanes[1]),
     .result_parity      (result_parity[1]),
     .result_tail        (result_tail[1]),
-    .result_entry_valid (result_entry_valid[1]),
+    .result_entry_valid (),
     .result_entry       (result_entry[1]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[3]),
@@ -515,7 +518,7 @@ module iopmp
     .result_lanes       (result_lanes[2]),
     .result_parity      (result_parity[2]),
     .result_tail        (result_tail[2]),
-    .result_entry_valid (result_entry_valid[2]),
+    .result_entry_valid (),
     .result_entry       (result_entry[2]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[4]),
@@ -539,7 +542,7 @@ module iopmp
     .result_lanes       (result_lanes[3]),
     .result_parity      (result_parity[3]),
     .result_tail        (result_tail[3]),
-    .result_entry_valid (result_entry_valid[3]),
+    .result_entry_valid (),
     .result_entry       (result_entry[3]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[5]),
@@ -563,7 +566,7 @@ module iopmp
     .result_lanes       (result_lanes[4]),
     .result_parity      (result_parity[4]),
     .result_tail        (result_tail[4]),
-    .result_entry_valid (result_entry_valid[4]),
+    .result_entry_valid (),
     .result_entry       (result_entry[4]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[6]),
@@ -587,7 +590,7 @@ module iopmp
     .result_lanes       (result_lanes[5]),
     .result_parity      (result_parity[5]),
     .result_tail        (result_tail[5]),
-    .result_entry_valid (result_entry_valid[5]),
+    .result_entry_valid (),
     .result_entry       (result_entry[5]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[7]),
@@ -611,7 +614,7 @@ module iopmp
     .result_lanes       (result_lanes[6]),
     .result_parity      (result_parity[6]),
     .result_tail        (result_tail[6]),
-    .result_entry_valid (result_entry_valid[6]),
+    .result_entry_valid (),
     .result_entry       (result_entry[6]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[8]),
@@ -635,7 +638,7 @@ module iopmp
     .result_lanes       (result_lanes[7]),
     .result_parity      (result_parity[7]),
     .result_tail        (result_tail[7]),
-    .result_entry_valid (result_entry_valid[7]),
+    .result_entry_valid (),
     .result_entry       (result_entry[7]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[9]),
@@ -660,13 +663,13 @@ module iopmp
     .check_port         (line_port),
     .check_tag          (line_tag),
     .check_fault        (line_fault),
+    .check_slice        (line_slice),
     .result_valid       (result_valid),
     .result_head        (result_head),
     .result_carry       (result_carry),
     .result_lanes       (result_lanes),
     .result_parity      (result_parity),
     .result_tail        (result_tail),
-    .result_entry_valid (result_entry_valid),
     .result_entry       (result_entry),
     .response_valid     (response_valid),
     .response_tag       (response_tag),

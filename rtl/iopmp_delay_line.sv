@@ -10,21 +10,24 @@ module iopmp_delay_line
   input  logic [$clog2(PORTS)-1:0]  in_port,
   input  logic [TAG_W-1:0]          in_tag,
   input  logic [FAULT_W-1:0]        in_fault,
+  input  logic [$clog2(SLICES)-1:0] in_slice,
 
   output logic                      out_valid,
   output logic                      out_probe,
   output logic [$clog2(PORTS)-1:0]  out_port,
   output logic [TAG_W-1:0]          out_tag,
-  output logic [FAULT_W-1:0]        out_fault
+  output logic [FAULT_W-1:0]        out_fault,
+  output logic [$clog2(SLICES)-1:0] out_slice
 );
 
   // broadcast, slice input, the stages and the slice output
   localparam int DEPTH = STAGES + 3;
-  localparam int PAYLOAD_W = $clog2(PORTS) + TAG_W + FAULT_W;
+  localparam int PAYLOAD_W = $clog2(PORTS) + TAG_W + FAULT_W + $clog2(SLICES);
 
   logic [DEPTH-1:0]              valid;
   logic [DEPTH-1:0]              probe;
   logic [DEPTH-1:0]              valid_chain;
+  logic [DEPTH-1:0]              probe_chain;
   logic [DEPTH:0][PAYLOAD_W-1:0] payload;
 
   always_ff @(posedge clk) begin
@@ -37,8 +40,10 @@ module iopmp_delay_line
     end
   end
 
+  // a check carries its port, tag and fault, a probe the slice that owns its entry
   assign valid_chain = {valid[DEPTH-2:0], in_valid};
-  assign payload[0] = {in_port, in_tag, in_fault};
+  assign probe_chain = {probe[DEPTH-2:0], in_probe};
+  assign payload[0] = {in_port, in_tag, in_fault, in_slice};
 
   for (genvar step = 1; step <= DEPTH; step++) begin : g_step
     logic                 step_clk;
@@ -46,7 +51,7 @@ module iopmp_delay_line
 
     iopmp_clock_gate u_gate (
       .clk       (clk),
-      .enable    (valid_chain[step-1]),
+      .enable    (valid_chain[step-1] | probe_chain[step-1]),
       .scan_en   (scan_en),
       .gated_clk (step_clk)
     );
@@ -60,6 +65,6 @@ module iopmp_delay_line
 
   assign out_valid = valid[DEPTH-1];
   assign out_probe = probe[DEPTH-1];
-  assign {out_port, out_tag, out_fault} = payload[DEPTH];
+  assign {out_port, out_tag, out_fault, out_slice} = payload[DEPTH];
 
 endmodule

@@ -10,6 +10,7 @@ module iopmp_merge
   input  logic [$clog2(PORTS)-1:0]                    check_port,
   input  logic [TAG_W-1:0]                            check_tag,
   input  logic [FAULT_W-1:0]                          check_fault,
+  input  logic [$clog2(SLICES)-1:0]                   check_slice,
 
   input  logic [SLICES-1:0]                           result_valid,
   input  logic [SLICES-1:0][HEAD_W-1:0]               result_head,
@@ -17,7 +18,6 @@ module iopmp_merge
   input  logic [SLICES-1:0][LANES*LANE_RESULT_W-1:0]  result_lanes,
   input  logic [SLICES-1:0]                           result_parity,
   input  logic [SLICES-1:0][TAIL_W-1:0]               result_tail,
-  input  logic [SLICES-1:0]                           result_entry_valid,
   input  logic [SLICES-1:0][ENTRY_W-1:0]              result_entry,
 
   output logic [PORTS-1:0]                            response_valid,
@@ -112,13 +112,9 @@ module iopmp_merge
     merged_tail <= result_tail[SLICES-2:0];
   end
 
-  // probe result from the owning slice
-  always_comb begin
-    entry_selected = '0;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      entry_selected = entry_selected | (result_entry[slice] & {ENTRY_W{result_entry_valid[slice]}});
-    end
-  end
+  // probe result from the owning slice, selected by the spine's own copy of the entry's slice, because the
+  // slice's entry valid flag reached the select of 64 bits only after the haul down the spine
+  assign entry_selected = result_entry[check_slice];
 
   iopmp_clock_gate u_probe_gate (
     .clk       (clk),

@@ -46,6 +46,7 @@ module iopmp_sequencer
   logic [1:0] step;
   logic [1:0] result_step;
   logic [1:0] probe_last;
+  logic probe_pending;
   logic [GRANULE_W-1:0] previous_addr;
   logic entry_locked;
   logic [ENTRY_W-1:0] held_entry;
@@ -142,7 +143,7 @@ module iopmp_sequencer
     slot_data = new_entry;
     case (state)
       STATE_PROBE: begin
-        slot_valid = step <= probe_last;
+        slot_valid = probe_pending;
       end
       STATE_PAIR: begin
         slot_valid = 1'b1;
@@ -192,6 +193,7 @@ module iopmp_sequencer
             step <= first_step;
             result_step <= first_step;
             probe_last <= last_step;
+            probe_pending <= 1'b1;
             if (entry_hit) begin
               state <= STATE_PROBE;
             end else if (source_hit && access_write) begin
@@ -206,9 +208,12 @@ module iopmp_sequencer
           end
         end
 
+        // probe_pending holds step <= probe_last, registered, which keeps the compare off the path
+        // through the arbiter's grant and back into the sequencer
         STATE_PROBE: begin
           if (slot_issue) begin
             step <= step + 2'd1;
+            probe_pending <= step != probe_last;
           end
           if (probe_valid) begin
             result_step <= result_step + 2'd1;
