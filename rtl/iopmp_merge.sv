@@ -112,9 +112,15 @@ module iopmp_merge
     merged_tail <= result_tail[SLICES-2:0];
   end
 
-  // probe result from the owning slice, selected by the spine's own copy of the entry's slice, because the
-  // slice's entry valid flag reached the select of 64 bits only after the haul down the spine
-  assign entry_selected = result_entry[check_slice];
+  // probe result from the owning slice, masked by the spine's own copy of the entry's slice, because the
+  // slice's entry valid flag reached the mask of 64 bits only after the haul down the spine; an and-or keeps
+  // the hauled data two gates from its register, where a multiplexer tree took five
+  always_comb begin
+    entry_selected = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      entry_selected = entry_selected | (result_entry[slice] & {ENTRY_W{check_slice == $clog2(SLICES)'(slice)}});
+    end
+  end
 
   iopmp_clock_gate u_probe_gate (
     .clk       (clk),
