@@ -64,7 +64,9 @@ module iopmp_port_buffer
 
   // payload
   assign head_enable = (accept & (~head_valid | pop)) | (pop & second_valid);
-  assign second_enable = accept & head_valid & ~pop;
+  // the second entry is loaded whenever it could take a request, valid or not, because second_valid alone
+  // says whether it holds one; this keeps the input's valid off the clock gate's enable
+  assign second_enable = request_ready & head_valid & ~pop;
 
   iopmp_clock_gate u_head_gate (
     .clk       (clk),
