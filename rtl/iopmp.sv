@@ -444,8 +444,8 @@ module iopmp
   );
 
   // slices
-  // a probe's entry is selected by the spine's own copy of its slice, so the slices' entry valid flags stay open
-  logic [SLICES-1:0]                           result_valid;
+  // the merge loads results under the spine's own check flag and selects a probe's entry by the spine's own
+  // copy of its slice, so the slices' valid flags stay open
   logic [SLICES-1:0][HEAD_W-1:0]               result_head;
   logic [SLICES-1:0][LANE_RESULT_W-1:0]        result_carry;
   logic [SLICES-1:0][LANES*LANE_RESULT_W-1:0]  result_lanes;
@@ -464,7 +464,7 @@ module iopmp
     .entry_op           (entry_op[0]),
     .entry_index        (entry_index[0]),
     .entry_data         (entry_data[0]),
-    .result_valid       (result_valid[0]),
+    .result_valid       (),
     .result_head        (result_head[0]),
     .result_carry       (result_carry[0]),
     .result_lanes       (result_lanes[0]),
@@ -488,7 +488,7 @@ module iopmp
     .entry_op           (entry_op[1]),
     .entry_index        (entry_index[0]),
     .entry_data         (entry_data[0]),
-    .result_valid       (result_valid[1]),
+    .result_valid       (),
     .result_head        (result_head[1]),
     .result_carry       (result_carry[1]),
     .result_lanes       (result_lanes[1]),
@@ -512,7 +512,7 @@ module iopmp
     .entry_op           (entry_op[2]),
     .entry_index        (entry_index[1]),
     .entry_data         (entry_data[1]),
-    .result_valid       (result_valid[2]),
+    .result_valid       (),
     .result_head        (result_head[2]),
     .result_carry       (result_carry[2]),
     .result_lanes       (result_lanes[2]),
@@ -536,7 +536,7 @@ module iopmp
     .entry_op           (entry_op[3]),
     .entry_index        (entry_index[1]),
     .entry_data         (entry_data[1]),
-    .result_valid       (result_valid[3]),
+    .result_valid       (),
     .result_head        (result_head[3]),
     .result_carry       (result_carry[3]),
     .result_lanes       (result_lanes[3]),
@@ -560,7 +560,7 @@ module iopmp
     .entry_op           (entry_op[4]),
     .entry_index        (entry_index[2]),
     .entry_data         (entry_data[2]),
-    .result_valid       (result_valid[4]),
+    .result_valid       (),
     .result_head        (result_head[4]),
     .result_carry       (result_carry[4]),
     .result_lanes       (result_lanes[4]),
@@ -584,7 +584,7 @@ module iopmp
     .entry_op           (entry_op[5]),
     .entry_index        (entry_index[2]),
     .entry_data         (entry_data[2]),
-    .result_valid       (result_valid[5]),
+    .result_valid       (),
     .result_head        (result_head[5]),
     .result_carry       (result_carry[5]),
     .result_lanes       (result_lanes[5]),
@@ -608,7 +608,7 @@ module iopmp
     .entry_op           (entry_op[6]),
     .entry_index        (entry_index[3]),
     .entry_data         (entry_data[3]),
-    .result_valid       (result_valid[6]),
+    .result_valid       (),
     .result_head        (result_head[6]),
     .result_carry       (result_carry[6]),
     .result_lanes       (result_lanes[6]),
@@ -632,7 +632,7 @@ module iopmp
     .entry_op           (entry_op[7]),
     .entry_index        (entry_index[3]),
     .entry_data         (entry_data[3]),
-    .result_valid       (result_valid[7]),
+    .result_valid       (),
     .result_head        (result_head[7]),
     .result_carry       (result_carry[7]),
     .result_lanes       (result_lanes[7]),
@@ -664,7 +664,6 @@ module iopmp
     .check_tag          (line_tag),
     .check_fault        (line_fault),
     .check_slice        (line_slice),
-    .result_valid       (result_valid),
     .result_head        (result_head),
     .result_carry       (result_carry),
     .result_lanes       (result_lanes),

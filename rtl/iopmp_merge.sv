@@ -12,7 +12,6 @@ module iopmp_merge
   input  logic [FAULT_W-1:0]                          check_fault,
   input  logic [$clog2(SLICES)-1:0]                   check_slice,
 
-  input  logic [SLICES-1:0]                           result_valid,
   input  logic [SLICES-1:0][HEAD_W-1:0]               result_head,
   input  logic [SLICES-1:0][LANE_RESULT_W-1:0]        result_carry,
   input  logic [SLICES-1:0][LANES*LANE_RESULT_W-1:0]  result_lanes,
@@ -55,8 +54,6 @@ module iopmp_merge
   logic [SLICES-2:0][TAIL_W-1:0]               merged_tail;
   logic [ENTRY_W-1:0]                          entry_selected;
   logic                                        check_clk;
-  logic                                        result_enable;
-  logic                                        result_clk;
   logic                                        probe_clk;
   logic                                        response_clk;
 
@@ -95,16 +92,10 @@ module iopmp_merge
     merged_fault <= check_fault;
   end
 
-  assign result_enable = |result_valid;
-
-  iopmp_clock_gate u_result_gate (
-    .clk       (clk),
-    .enable    (result_enable),
-    .scan_en   (scan_en),
-    .gated_clk (result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
+  // the slices' results are loaded under the spine's own check flag, which arrives with them, because the
+  // slices' valid flags reached a clock gate enable only after the haul down the spine; a faulted check
+  // loads them too, and its response takes the spine's fault
+  always_ff @(posedge check_clk) begin
     merged_head <= result_head;
     merged_carry <= result_carry;
     merged_lanes <= result_lanes;
