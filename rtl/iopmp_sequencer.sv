@@ -32,13 +32,18 @@ module iopmp_sequencer
   localparam logic [INDEX_W-1:0] LAST_ENTRY = INDEX_W'(ENTRIES - 1);
   localparam logic [DOMAIN_W-1:0] LAST_ROW = DOMAIN_W'(DOMAINS - 1);
 
-  typedef enum logic [2:0] {
-    STATE_IDLE,
-    STATE_PROBE,
-    STATE_DECIDE,
-    STATE_PAIR,
-    STATE_SOURCE,
-    STATE_SOURCE_READ
+  // the states that offer slots have a code bit each, which keeps a state decode off the paths through the
+  // arbiter's grant and back into the sequencer
+  localparam int PROBE_BIT = 2;
+  localparam int HOLD_BIT = 3;
+
+  typedef enum logic [3:0] {
+    STATE_IDLE        = 4'b0000,
+    STATE_DECIDE      = 4'b0001,
+    STATE_SOURCE_READ = 4'b0010,
+    STATE_PROBE       = 4'b0100,
+    STATE_PAIR        = 4'b1000,
+    STATE_SOURCE      = 4'b1001
   } state_t;
 
   state_t state;
@@ -133,20 +138,16 @@ module iopmp_sequencer
 
   // slot to the arbiter
   assign last_pair_slot = step[0] && (step[1] || !next_change);
-  assign slot_hold = !main_ready || state == STATE_PAIR || state == STATE_SOURCE;
+  assign slot_hold = !main_ready || state[HOLD_BIT];
+  assign slot_valid = !main_ready || state[HOLD_BIT] || state[PROBE_BIT] && probe_pending;
   assign slot_domain = main_ready ? domain : walk_row;
 
   always_comb begin
-    slot_valid = 1'b0;
     slot_kind = KIND_PROBE;
     slot_index = index + INDEX_W'(step) - INDEX_W'(1);
     slot_data = new_entry;
     case (state)
-      STATE_PROBE: begin
-        slot_valid = probe_pending;
-      end
       STATE_PAIR: begin
-        slot_valid = 1'b1;
         slot_kind = step[0] ? KIND_WRITE : KIND_READ;
         slot_index = index + INDEX_W'(step[1]);
         if (step[1]) begin
@@ -154,7 +155,6 @@ module iopmp_sequencer
         end
       end
       STATE_SOURCE: begin
-        slot_valid = 1'b1;
         slot_kind = KIND_SOURCE;
         slot_data = '0;
         slot_data[DOMAIN_W:0] = {access_data[SOURCE_VALID], access_data[DOMAIN_W-1:0]};
@@ -163,7 +163,6 @@ module iopmp_sequencer
       end
     endcase
     if (!main_ready) begin
-      slot_valid = 1'b1;
       slot_kind = KIND_FILL;
       slot_data = '0;
     end
