@@ -52,6 +52,7 @@ module iopmp_sequencer
   logic [1:0] result_step;
   logic [1:0] probe_last;
   logic probe_pending;
+  logic walking;
   logic [GRANULE_W-1:0] previous_addr;
   logic entry_locked;
   logic [ENTRY_W-1:0] held_entry;
@@ -138,8 +139,8 @@ module iopmp_sequencer
 
   // slot to the arbiter
   assign last_pair_slot = step[0] && (step[1] || !next_change);
-  assign slot_hold = !main_ready || state[HOLD_BIT];
-  assign slot_valid = !main_ready || state[HOLD_BIT] || state[PROBE_BIT] && probe_pending;
+  assign slot_hold = walking || state[HOLD_BIT];
+  assign slot_valid = walking || state[HOLD_BIT] || state[PROBE_BIT] && probe_pending;
   assign slot_domain = main_ready ? domain : walk_row;
 
   always_comb begin
@@ -169,13 +170,17 @@ module iopmp_sequencer
   end
 
   // reset walk
+  // walking is the inverse of main_ready in a register of its own, because main_ready's fanout put five
+  // buffers ahead of the slot valid on its way through the arbiter
   always_ff @(posedge clk) begin
     if (reset) begin
       walk_row <= '0;
       main_ready <= 1'b0;
+      walking <= 1'b1;
     end else if (!main_ready && slot_issue) begin
       walk_row <= walk_row + DOMAIN_W'(1);
       main_ready <= walk_row == LAST_ROW;
+      walking <= walk_row != LAST_ROW;
     end
   end
 
