@@ -356,7 +356,9 @@ module iopmp
   assign row_domain = check_row[DOMAIN_W-1:0];
   assign spine_fault = ~row_valid ? FAULT_UNMAPPED : range_illegal ? FAULT_BURST : FAULT_NONE;
 
-  assign slot_check_valid = issue_check && spine_fault == FAULT_NONE;
+  // a faulted check runs through the slices as well, and its response takes the spine's fault; the broadcast's
+  // check flag then waits on no table read or range fault
+  assign slot_check_valid = issue_check;
   assign slot_check_domain = issue_check ? row_domain : issue_slot_domain;
 
   assign target_slice = $clog2(SLICES)'(issue_slot_index / ENTRIES_PER_SLICE);
