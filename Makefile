@@ -31,7 +31,7 @@ COMMON = $(ROOT)/flow/common/platform.mk $(ROOT)/flow/common/parasitics.tcl $(RO
 SCAN_SWAP = $(ROOT)/flow/common/scan_swap.tcl
 SCAN_STITCH = $(ROOT)/flow/common/scan_stitch.tcl
 
-.PHONY: ci signoff picture synth-slice place-slice ci-place check-floorplan check-floorplan-bad cts-slice grt-slice route-slice gds-slice \
+.PHONY: ci signoff formal picture synth-slice place-slice ci-place check-floorplan check-floorplan-bad cts-slice grt-slice route-slice gds-slice \
   views-slice synth-top place-top cts-top grt-top route-top gds-top scan-place scan-slice scan-top FORCE
 
 # a key file changes only with the content of the stage's inputs, so a stage reruns on content and never on dates
@@ -249,6 +249,10 @@ scan-top: $(TOP_KEYS)/final.done
 	  --block $(SLICE_DIR)/results/6_final.odb $(SLICE_DIR)/results/scan_chains.txt,top)
 
 FORCE:
+
+# proof that the stage check flag's reset value in one slice changes no port of the top (runs/mutants.rst)
+formal:
+	formal/prove.sh $(ROOT)/build/formal
 
 # the checks that every landing must pass
 ci:

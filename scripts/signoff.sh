@@ -68,6 +68,7 @@ step cell-checks scripts/cell_checks --slice build/flow/iopmp_slice/results --to
   --work build/signoff-own/cells
 step cell-checks-bad scripts/cell_checks --slice build/flow/iopmp_slice/results --top build/flow/iopmp/results \
   --work build/signoff-own/cells-bad --bad
+step formal make formal
 step flat-timing scripts/flat_timing --top build/signoff/iopmp --slice build/signoff/iopmp_slice \
   --out build/signoff-own/flat
 step flat-timing-bad scripts/flat_timing --top build/signoff/iopmp --slice build/signoff/iopmp_slice \
