@@ -183,5 +183,5 @@ threads. No test was added to the bench, because no legal stimulus shows the
 mutant. ``make formal`` runs the proof, and ``make signoff`` runs it among the
 project's own checks. It passed again, in 2 minutes, on the RTL of ``ae91811``, which
 broadcasts faulted checks to the slices too. The sign-off draw of that RTL's
-predecessor ``636bef9`` numbers the same mutant 110. The sign-off command's draw still lists 109 as a survivor, because its
+predecessor ``14966e7`` numbers the same mutant 110. The sign-off command's draw still lists 109 as a survivor, because its
 own check does not replace it.
