@@ -1,4 +1,4 @@
-# last repair on the routed top from its extracted wires, then routing again
+# last repair on the routed top from its extracted wires, then routing of what the repair changed
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
@@ -8,9 +8,26 @@ set_propagated_clock [all_clocks]
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
+
+# the extraction rewrites every wire that it reads and drops the router's patches and end extensions, and the
+# router then met the changed wires with 700,000 markers or more, so each wire waits in its net's global wire
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && ![$net isSpecial]} {
+    [odb::dbWire_create $net 1] append $wire
+  }
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_before.spef
+foreach net [$block getNets] {
+  set copy [$net getGlobalWire]
+  if {$copy ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append $copy
+    odb::dbWire_destroy $copy
+  }
+}
 
 # with no estimate set, the repair gave every net that it touched a wire-load model (EST-0027), which reached
 # +15.0 ps on paper and -62.1 ps once routed; those nets now get placement estimates, the rest their extracted wires
@@ -36,6 +53,12 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(BLOCK_FLOW)/route_layers.tcl
 global_route -start_incremental
 
+# cells before the repair
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
 # the final stage loads no cell restrictions, and without them the first ECO put an HB1xp67 delay cell
 # on a spine repeater (536 ps of slew), so the flow's list is passed in again
 set_dont_use $::env(ECO_DONT_USE)
@@ -45,25 +68,69 @@ set_dont_use $::env(ECO_DONT_USE)
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 25 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 10 -verbose
-detailed_placement
 
-# the router, given fresh guides for every net, left 707,518 markers at 40% of its first pass against the kept wires,
-# so every signal and clock net is laid anew from the guides
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
+# legalization moves only the cells that the repair added or resized
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $placed $name] && [lrange [dict get $placed $name] 0 1] eq $now} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
   }
 }
-utl::info FLW 970 "wires of $cleared nets cleared after the repair"
-global_route -end_incremental
+set removed 0
+dict for {name cell} $placed {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+utl::info FLW 972 "the repair added or changed [llength $changed] cells and removed $removed"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+# the incremental router destroys the wires of exactly the nets whose pins changed or moved; congestion must not
+# pull in the nets around them, because each one pulled in would lose its wire too
+global_route -end_incremental -allow_congestion
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr unrouted
+  }
+}
+if {![llength $changed] && !$removed} {
+  utl::info FLW 973 "ECO changed nothing, routing skipped"
+} else {
+  utl::info FLW 974 "$unrouted nets to route after the repair, the rest keep their wires"
+  set kept {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set kept [$net getName] [list [$wire length] [$wire count]]
+    }
+  }
+
+  # nets with wires are left alone in the first passes, and later passes rework only the kept wires at markers
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+  set reworked 0
+  dict for {name shape} $kept {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL" || [list [$wire length] [$wire count]] ne $shape} {
+      incr reworked
+    }
+  }
+  utl::info FLW 975 "the router laid $unrouted nets and reworked $reworked of [dict size $kept] kept wires"
+}
+
 filler_placement [dict keys $fillers]
 source $::env(FLOW_COMMON)/connect.tcl
 check_placement -verbose
@@ -71,7 +138,7 @@ check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # the extracted result, for the record
-# the extraction drops the router's patches from the database in memory, so it follows the write
+# the extraction rewrites the wires in memory, so it follows the write
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_after.spef
 foreach corner [sta::scenes] {
