@@ -1,0 +1,268 @@
+Top closure after the freeze: RTL changes and the clock spread (U1 to U7)
+==========================================================================
+
+Run T20 left the top and the flat assembly 19.3 ps short of setup on one
+spine path, and the spread of ``clk`` across both levels at 99.9 ps at FF,
+0.1 ps inside its limit. Both causes lie in the RTL and the clock scripts, so
+they were changed after the RTL freeze and the top was rebuilt from synthesis.
+The slice is unchanged (S4). Each rebuild was judged at global route, where
+the top takes about 15 minutes from synthesis at 8 threads. The figures at
+global route come from the flow's report stage, which routes every net again
+with the stage's settings and estimates from the global routes.
+
+RTL changes after the freeze
+----------------------------
+
+T20's sign-off timing named two classes of failing path (``signoff run``,
+``timing/func/SS/setup.rpt``):
+
+.. code-block:: text
+
+   Startpoint: u_ring_main/access_addr[3]$_DFFE_PP_
+   Endpoint: u_sequencer/held_entry[1]$_DFFE_PP_
+     ... u_source_table/_12375_/Y (BUFx3_ASAP7_75t_R)  fanout 19 ... u_source_table/_14488_/Y (OR4x1_ASAP7_75t_L)
+                                       -0.0193   slack (VIOLATED)
+   Startpoint: u_arbiter/issue_kind[0]$_SDFF_PP0_
+   Endpoint: u_source_table/g_row[209].u_gate/u_icg
+             (rising clock gating-check end-point clocked by clk)
+                                       -0.0096   slack (VIOLATED)
+
+The first is the ring's read of the 256-row source table: the held access
+address selects the row through the whole multiplexer into the sequencer's
+answer register in one cycle. The second is the table's write: the issue
+register's kind is decoded, then the row index, into 256 clock gate enables
+whose clock runs about 130 ps ahead of the registers'. The fixes:
+
+- The ring's read now goes through a register for each group of 16 rows
+  (``group_row``, 112 flops), and the sequencer takes the answer a cycle
+  later in a state of its own. A ``SOURCE`` read takes three cycles of
+  ``clk`` on the main side, which the interface document now states. The
+  held address stays in place for the whole access, so no path is
+  multicycle.
+- The arbiter registers the source-write kind as a flag of its own,
+  ``issue_source_write``, next to ``issue_kind``, so the kind decode leaves
+  the enable path.
+
+The first rebuild's global route (U2) then showed the next classes, all
+within 15 ps of the period, and each was fixed at its cause in the following
+rebuilds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (startpoint to endpoint)
+     - Slack at global route
+     - Cause
+     - Fix
+   * - ``u_slice_6/result_entry_valid`` to ``u_merge/probe_data``, 59 endpoints
+     - -7.0 ps (U2)
+     - the slice's entry valid flag masks 64 bits only after the haul down
+       the spine
+     - the delay line carries a probe's slice index, and the merge masks the
+       entries by it
+   * - ``u_slice_7/result_entry`` to ``u_merge/probe_data``
+     - -34.6 ps (U3)
+     - the first form of that fix was a multiplexer tree, five gates
+       between the hauled data and its register
+     - an and-or of the masked entries, two gates (+26.2 ps in U5)
+   * - ``u_sequencer/step`` to ``u_sequencer/access_error`` and to the port
+       buffers' clock gate enables
+     - -3.1 ps and +0.1 ps (U2)
+     - the step compare led the loop from the sequencer through the
+       arbiter's grant back into the sequencer
+     - the compare is registered as ``probe_pending``
+   * - ``reqN_valid`` to the port buffer's second clock gate enable
+     - -7.2 ps (U3)
+     - the input's valid, behind two hold buffers, enabled a gate whose clock
+       runs ahead of the registers
+     - the second entry loads whenever it could take a request; its valid
+       bit says whether it holds one
+   * - ``u_sequencer/state`` to ``access_error``, ``answer_data`` and the
+       port buffers' clock gate enables
+     - -14.6 ps (U5)
+     - the state decode for ``slot_valid`` and ``slot_hold``
+     - the states that offer slots have a code bit each
+   * - ``u_slice_7/result_valid`` to the merge's result clock gate enable
+     - +12.2 ps (U5)
+     - the slices' valid flags enabled a gate only after the haul
+     - the merge loads the slices' results under the spine's own check
+       flag, whose gate already served the check's port and tag
+
+After each change the top's bench passed all sixteen items. The slices'
+``result_valid`` and ``result_entry_valid`` outputs are now left open at the
+top.
+
+One class stays near the period without a fix: the check's source ID from the
+issue register through the table's 256-row check read to the broadcast
+registers (``u_arbiter/issue_source`` to ``g_pair[*].u_broadcast/check_valid``
+and ``check_domain``, -4.4 to +9.7 ps at global route over U2 to U5). This is
+the table read and haul of review finding R5, which the plan gives a cycle of
+its own; the only spare edge is held in reserve for the latency bound, so the
+path is left to placement and repair.
+
+The spread of the main clock
+----------------------------
+
+T20's flat clock arrival table (``scripts/flat_timing``) set the spread across
+both levels from the spine's earliest registers to the slices' latest SRAM
+clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Spine registers (ps)
+     - Slice sinks (ps)
+     - Spread (ps)
+   * - SS
+     - 454.2 to 521.7, mean 484.8
+     - 481.2 to 545.3, mean 503.3
+     - 91.1
+   * - FF
+     - 264.1 to 305.8, mean 282.8
+     - 322.4 to 363.9, mean 333.8
+     - 99.9
+
+The earliest sinks at both corners were the arbiter's issue slot registers
+(``u_arbiter/issue_slot_index[5]``), behind the slot clock gate. The tree
+builder clocks the subtrees below the wide clock gates (the merge's result
+and probe registers, the broadcast copies, the issue slot) about 25 ps ahead
+of the spine's median. The latest were the stage 0 SRAM clock pins of the
+slices (``u_slice_3/g_stage[0].u_stage/u_sram/u_ram/clk``), 40 ps behind the
+slice's other SRAMs at SS. FF spreads wider than SS because the clock script
+aligned the mean arrivals at SS only, and the spine reaches that mean through
+eight BUFx4 pad buffers (25.7 ps each at SS, 13.4 ps at FF), while the slices
+are reached through the trunk's long wires, whose delay shrinks less at FF.
+The spine therefore stood 18.5 ps ahead of the slices at SS and 51 ps ahead
+at FF. The tree step's placement estimate had put it 4.3 ps after them (run
+T18); routing moved the slices 23 ps later against the spine.
+
+``flow/iopmp/clock.tcl`` now pads every spine leaf net whose registers stand
+more than 13 ps (half a pad buffer) ahead of the spine's median at the slow
+corner, and then pads the root until the spine's mean stands 35 ps after the
+slices' in the estimate (``CLOCK_SPINE_OFFSET_PS``, derived from the 23 ps
+shift). On the first rebuild's placement (U1 and U2) the estimated spread of
+the spine fell from 50.1 to 34.5 ps at SS and from 29.8 to 20.1 ps at FF,
+with 98 leaf pads. The slice is unchanged, so its own spread (54.0 ps at SS,
+from the stage 0 SRAM) stays.
+
+Rebuilds to global route
+------------------------
+
+Each row is a rebuild of the top from synthesis on the slice of S4, at 8
+threads. The slack is the flow's report at global route (SS, and hold at FF),
+with global routes made again by the report; the stage's own repair had
+reached +0.1 to +2.2 ps in its estimate each time. The spine's pad count and
+estimated offset come from ``flow/iopmp/clock.tcl`` (FLW-0944).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Change
+     - Setup WNS / TNS (ps)
+     - Hold SS / FF (ps)
+     - Spine pads, offset (ps)
+     - Worst class
+   * - U2
+     - ``e533391``
+     - source table read register, source write flag, leaf pads, offset
+     - -7.0 / -33.4
+     - +29.8 / +9.8
+     - 8, +29.3
+     - slice entry valid to the probe mask
+   * - U3
+     - ``562e395``
+     - probe selected by the spine's slice index, ``probe_pending``
+     - -34.6 / -205.5
+     - +31.9 / +9.1
+     - 8, +42.7
+     - hauled entry through a multiplexer tree
+   * - U5
+     - ``bf4b0fc``
+     - probe and-or, port buffer's second gate enable
+     - -14.6 / -38.3
+     - +21.7 / +11.2
+     - 8, +40.6
+     - sequencer state decode through the arbiter
+   * - U7
+     - ``14966e7``
+     - merge results under the spine's check flag, state code bits
+     - -11.1 / -35.5
+     - +31.6 / +10.3
+     - 7, +22.8
+     - ``main_ready`` fanout through the arbiter
+   * - U8
+     - ``636bef9``
+     - ``walking`` copy of the walk flag
+     - -21.7 / -74.3
+     - +28.7 / +7.1
+     - 8, +40.8
+     - table valid bit and range fault to the broadcast check flag
+   * - U9
+     - ``ae91811``
+     - faulted checks broadcast too
+     - -4.0 / -6.0
+     - +30.4 / +8.9
+     - 8, +41.9
+     - sequencer state to a port buffer's head gate enable
+
+Two rebuilds were stopped before global route, when the next change was
+ready (U4 and U6). The spine's pad count moves between 7 and 8 with the
+spine's own tree, which shifts the spine by a pad buffer against the slices.
+
+The final stage keeps the untouched wires
+-----------------------------------------
+
+The ECO stage routed the whole top again after its repair, because two trials
+that kept the untouched nets' wires had met 707,518 and 1,015,129 markers in
+the router's first pass (runs/top_route.rst). The cause was found on T18's
+routed top: the extraction at the stage's start, ``extract_parasitics``,
+rewrites every signal wire in the database in memory. It took the wires from
+3,386,855 entries and 45,535 patches to 1,487,916 entries and no patches, and
+dropped the end extensions of the router's paths. The router keeps a loaded
+wire as routing, so it met these rewritten wires everywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial on T18's routed top, no repair
+     - Router markers at 10%, 20%, 30% of the first pass
+   * - detailed route straight away
+     - 13, 395, 395 (950 at the end of the pass)
+   * - fillers out, incremental global route, detailed route
+     - 11, -, 364
+   * - extraction, then detailed route
+     - 35,301, 676,913, 703,420
+
+The 950 markers of the first trial are metal spacing on M1 and M2, all on
+clock nets, and the design has 593 nets with the tree's non-default rule, as
+many as that pass rewrote. The router most likely judges the reloaded pin
+connections of those nets by the wider rule; this was not traced further. The
+ECO's third pass clears the same pattern.
+
+``flow/iopmp/eco.tcl`` now copies each signal wire into its net's global wire
+before the extraction and puts it back after the SPEF is written, takes the
+fillers out before the repair and back after, locks every cell that the
+repair leaves alone during legalization, and ends the incremental global
+route with ``-allow_congestion``, so it clears only the nets whose pins
+changed. When the repair changes no cell, the stage logs "ECO changed
+nothing, routing skipped". On T18's routed top with T20's repair (250 cells
+added or changed):
+
+.. code-block:: text
+
+   [INFO FLW-0972] the repair added or changed 250 cells and removed 0
+   [INFO FLW-0974] 537 nets to route after the repair, the rest keep their wires
+   [INFO FLW-0975] the router laid 537 nets and reworked 869 of 27720 kept wires
+
+The router's markers by pass were 4,963, 1,095, 1,043, 18, 3, 3 and 0, in 51
+minutes of routing and 55 for the stage at 8 threads (24.7 GB). The stage's
+own extraction read -14.6 ps setup and +5.1 ps hold, against -19.3 and
++2.4 ps when every net was routed again (T20). The stage takes as long as
+before, because the router's first three passes still cover the whole die.
+The no-change path was run once, on a copy of the script without the repair
+commands: it skipped routing, put back all 181,619 fillers and extracted the
+same slack as the routed database. Sign-off was not run on this trial's
+database.
