@@ -251,6 +251,72 @@ hold is not meaningful. Area is standard-cell area without macros.
      - 0 router markers after routing
      - 
      - :doc:`make_signoff`
+   * - U2
+     - top
+     - ``e533391``
+     - global route
+     - -7.0
+     - -33.4
+     - +29.8 (+9.8 FF)
+     - 
+     - 
+     - 4,530.8
+     - :doc:`top_closure`
+   * - U3
+     - top
+     - ``562e395``
+     - global route
+     - -34.6
+     - -205.5
+     - +31.9 (+9.1 FF)
+     - 
+     - 
+     - 4,584.4
+     - :doc:`top_closure`
+   * - U5
+     - top
+     - ``bf4b0fc``
+     - global route
+     - -14.6
+     - -38.3
+     - +21.7 (+11.2 FF)
+     - 
+     - 
+     - 4,539.1
+     - :doc:`top_closure`
+   * - U7
+     - top
+     - ``14966e7``
+     - global route
+     - -11.1
+     - -35.5
+     - +31.6 (+10.3 FF)
+     - 
+     - 
+     - 4,545.3
+     - :doc:`top_closure`
+   * - U8
+     - top
+     - ``636bef9``
+     - global route
+     - -21.7
+     - -74.3
+     - +28.7 (+7.1 FF)
+     - 
+     - 
+     - 4,529.9
+     - :doc:`top_closure`
+   * - U9
+     - top
+     - ``ae91811``
+     - global route
+     - -4.0
+     - -6.0
+     - +30.4 (+8.9 FF)
+     - 
+     - 
+     - 4,533.9
+     - :doc:`top_closure`
    * - M1
      - both
      - ``e4d5e31``
@@ -286,4 +352,5 @@ hold is not meaningful. Area is standard-cell area without macros.
    top_clock
    make_signoff
    top_route
+   top_closure
    mutants
