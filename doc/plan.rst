@@ -748,10 +748,20 @@ the two slices' pins, 24 um to either side. Clock nets route on M5 to M7.
 Every flop and SRAM clock pin at both levels aims at one arrival. A slice
 register is reached at its tap's arrival at the slice's ``clk`` pin plus the
 slice's own mean insertion delay, which the slice's timing view records at
-its corner. The spine's branch, or the trunk if it is the earlier, is padded
-at its root with BUFx4 buffers until the two mean arrivals at the slow corner
-lie within 15 ps. The limits are 595 ps of insertion delay at every sink,
-100 ps of skew across both levels and 80 ps inside a slice.
+its corner. The tree builder clocks the registers below the wide clock gates
+(the merge, the broadcast copies, the issue slot) about 25 ps ahead of the
+spine's median, so every spine leaf net whose registers stand more than half
+a pad buffer (13 ps) ahead of the median at the slow corner gets a BUFx4 pad
+in front of them. The spine's branch, or the trunk if it is the earlier, is
+then padded at its root with BUFx4 buffers until the spine's mean arrival
+stands 35 ps after the slices' in the placement estimate, within 15 ps. The
+offset has two reasons. Routing moved the slices 23 ps later against the
+spine than the estimate (T18 against T20), and the spine reaches the common
+arrival through pad cells, whose delay falls more at FF than the trunk's wire
+delay does. A spine slightly after the slices at SS therefore stands inside
+their spread at FF. The limits are 595 ps of insertion delay at every sink,
+100 ps of skew across both levels and 80 ps inside a slice. The design aims
+at a tenth inside each (535, 90 and 72 ps).
 
 Inside the slice the tree builder clocks the flops and clock gates. The SRAM
 clock pins are held out of it, because it would clock them from a macro tree
