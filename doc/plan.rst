@@ -143,7 +143,7 @@ comes from the slice output register.
    * - ``result_valid``
      - 1
      - out
-     - the check result below is valid
+     - the check result below is valid (open at the top)
    * - ``result_head``
      - 6
      - out
@@ -170,7 +170,7 @@ comes from the slice output register.
    * - ``result_entry_valid``
      - 1
      - out
-     - a probe result
+     - a probe result (open at the top)
    * - ``result_entry``
      - 64
      - out
@@ -219,11 +219,16 @@ Units
        and ``2p + 1``)
    * - ``iopmp_delay_line``
      - spine
-     - valid, probe flag, port, tag and spine fault of each slot, from the
-       issue register to the response register
+     - valid, probe flag, port, tag and spine fault of each slot, and the
+       owning slice of a probe, from the issue register to the response
+       register
    * - ``iopmp_merge``
      - spine
-     - slice results to response, probe results to the sequencer
+     - slice results to response, probe results to the sequencer; the
+       slice results are loaded under the delay line's check flag and a
+       probe's entry is taken from the slice that the delay line names, so
+       the slices' ``result_valid`` and ``result_entry_valid`` are left open
+       at the top
    * - ``iopmp_sequencer``
      - spine
      - ring accesses on the main side: probes, lock rule, range-nonempty
@@ -406,7 +411,13 @@ An entry write to entry ``i`` of domain ``d`` runs in these steps.
    ``parity`` flipped in its probed value. Drop the hold and answer.
 
 A source write raises the hold and issues one source slot. A read of an entry
-issues one probe. A read of a source row reads the table directly.
+issues one probe. A read of a source row reads the table through a register
+for each group of 16 rows and answers a cycle later.
+
+Every check is broadcast to the slices, one with a spine fault (an unmapped
+source or an illegal burst) too. Its response takes the spine's fault, so
+what the slices return for it is never used, and the broadcast's check flag
+does not wait on the table read.
 
 Floorplan
 ---------
