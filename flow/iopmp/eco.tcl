@@ -96,9 +96,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the incremental router destroys the wires of exactly the nets whose pins changed or moved; congestion must not
-# pull in the nets around them, because each one pulled in would lose its wire too
-global_route -end_incremental -allow_congestion
+# a kept wire can leave a neighbour's pin without an access point once a resized cell stands beside it, and the
+# router then stops with DRT-1231 (S6: the scan enable pin of a source table flop); ECO_ROUTE_ALL = 1 clears every
+# signal and clock wire ahead of the incremental global route, as run T20 did, and the router lays every net anew
+set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
+set nothing [expr {![llength $changed] && !$removed}]
+if {$route_all && !$nothing} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  utl::info FLW 977 "wires of $cleared nets cleared, every net is routed again from its guides"
+  global_route -end_incremental
+} else {
+  # the incremental router destroys the wires of exactly the nets whose pins changed or moved; congestion must
+  # not pull in the nets around them, because each one pulled in would lose its wire too
+  global_route -end_incremental -allow_congestion
+}
 
 set unrouted 0
 foreach net [$block getNets] {
@@ -106,8 +127,10 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-if {![llength $changed] && !$removed} {
+if {$nothing} {
   utl::info FLW 973 "ECO changed nothing, routing skipped"
+} elseif {$route_all} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 } else {
   utl::info FLW 974 "$unrouted nets to route after the repair, the rest keep their wires"
   set kept {}
@@ -119,7 +142,12 @@ if {![llength $changed] && !$removed} {
   }
 
   # nets with wires are left alone in the first passes, and later passes rework only the kept wires at markers
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -drc_report_iter_step 5 -verbose 1} failure]} {
+    if {[string match *1231* $failure]} {
+      utl::error FLW 976 "the router stopped on a pin without an access point beside the repair; run the stage again with ECO_ROUTE_ALL=1"
+    }
+    error $failure
+  }
 
   set reworked 0
   dict for {name shape} $kept {
