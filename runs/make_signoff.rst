@@ -172,3 +172,41 @@ Since the route is reproduced exactly, T20 (the final stage of ``5477ec4``
 on the same routed database) stands for what the present flow gives; its
 sign-off and own checks are in :doc:`top_route`. A complete ``make signoff``
 run of the present commit is still to be made.
+
+Third make signoff run (S6, T22)
+--------------------------------
+
+``RECORD=1 make signoff`` ran on a clean clone at ``9aae1bc`` with an empty
+build folder and an empty home, after the post-freeze changes of
+:doc:`top_closure`. It took 137 minutes and stopped in the top's final stage.
+
+The slice (S6) was built to GDS again and passed sign-off with the figures
+of S4 and S5. Only its power moved, with the activity of the changed top
+bench:
+
+.. code-block:: text
+
+   SIGNOFF PASS iopmp_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   figures: ... synth_cells=22424 ... cell_area_um2=2588.7 ... power_mw=28.129 ... setup_slack_ns=0.010303 hold_slack_ns=0.011048
+
+The top was built from synthesis to detailed routing in 75 minutes. Its
+routed database equals U9's ``5_2_route.odb`` byte for byte (``cmp``), so the
+route of U9 stands for it: setup -52.5 ps in the flow's extracted report. The
+final stage's repair then changed 153 cells and left 315 nets to route with
+the other wires kept, and its router stopped in the third pass:
+
+.. code-block:: text
+
+   [INFO FLW-0972] the repair added or changed 153 cells and removed 0
+   [INFO FLW-0974] 315 nets to route after the repair, the rest keep their wires
+   [ERROR DRT-1231] Pin u_source_table/g_row\[104\].row\[5\]$_DFF_P_/SE does not have access point
+   Elapsed time: 38:42.60[h:]min:sec. CPU time: user 16045.61 sys 680.75 (720%). Peak memory: 26633400KB.
+   FAIL top, see build/signoff-logs/top.log
+
+The scan enable net was not changed by the repair, and its wire was kept; a
+cell resized beside the flop most likely left the pin's access points under
+kept wires. The ECO stage now stops with FLW-0976 and asks for
+``ECO_ROUTE_ALL=1``, which clears every wire ahead of the incremental global
+route as T20 did. The run gave no top GDS, no top sign-off and none of the
+own checks. T22 is the final stage of the same routed database in the working
+build with ``ECO_ROUTE_ALL=1`` (:doc:`top_closure`).
