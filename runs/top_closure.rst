@@ -266,3 +266,79 @@ The no-change path was run once, on a copy of the script without the repair
 commands: it skipped routing, put back all 181,619 fillers and extracted the
 same slack as the routed database. Sign-off was not run on this trial's
 database.
+
+Routed U9: the hauls on M3
+--------------------------
+
+U9's routed database (``make route-top`` at ``ae91811``, 62 minutes at 8
+threads beside other runs, 0 router markers) read -52.5 ps of setup in the
+flow's report, extracted, with these classes (the report's own paths):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst slack (ps)
+     - Endpoints
+   * - ``u_slice_6/result_entry`` to ``u_merge/probe_data``
+     - -52.5
+     - 13
+   * - ``u_arbiter/issue_source`` to ``g_pair[*].u_broadcast/check_domain``
+     - -32.1
+     - 24
+   * - ``u_arbiter/issue_source`` to the delay line's fault
+     - -9.6
+     - 3
+   * - ``g_pair[*].u_broadcast/entry_op`` to ``u_slice_6/entry_op``
+     - -5.5
+     - 1
+   * - ``u_ring_main/access_addr`` to ``u_source_table/group_row``
+     - -1.3
+     - 27
+
+The sequencer's classes of U2 to U8 now have 17 ps or more. The probe path
+spends 470 ps in six BUFx10 repeaters down the spine, 77 to 97 ps each:
+
+.. code-block:: text
+
+     1   15.7   27.9   44.3  780.7 v u_merge/wire1151/Y (BUFx10_ASAP7_75t_R)
+     1   13.8   26.1   89.1  869.8 v u_merge/wire1150/Y (BUFx10_ASAP7_75t_R)
+     1   17.3   30.5   84.8  954.6 v u_merge/wire1149/Y (BUFx10_ASAP7_75t_R)
+     1   12.8   26.1   97.1 1051.7 v u_merge/wire1148/Y (BUFx10_ASAP7_75t_R)
+
+Each repeater stage is 73 um of wire, routed on M3 (``u_merge/net1149``:
+M3 from y = 360.2 to 433.6 um), with 2.4 to 2.6 kOhm and 13 to 16 fF in the
+extraction. The global route put the design's wire mostly on the lower
+layers: 27.4% of M3's capacity, 10.6% of M5's, 1.9% of M6's and 1.1% of M7's.
+Its estimate gave the same path +1.7 ps, so the loss appeared only in
+routing.
+
+A trial that left the spine strip 20% of its M3 capacity
+(``set_global_routing_region_adjustment`` over the strip, 0.8) did not
+converge: the global router was still removing overflow after 30 extra
+iterations, and it was stopped. The strip carries about 1,500 nets between
+the south block and the slices, which need M3's tracks. The fix must move
+only the timing-critical hauls to M5 and M7, for which the global router's
+``-resistance_aware`` and ``-critical_nets_percentage`` options are the next
+trial, or give the probe data more of the cycle.
+
+The final stage of the rebuilt top (T22)
+----------------------------------------
+
+T22 is the final stage of U9's routed database (the same database that the
+clean run S6 built at ``9aae1bc``) at ``99d5118`` with ``ECO_ROUTE_ALL=1``,
+since the incremental route had stopped with DRT-1231 in S6
+(:doc:`make_signoff`). Its repair saw the routed top at -52.5 ps and changed
+153 cells, as in S6:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 32 buffers in 33 nets.
+   [INFO RSZ-0094] Found 69 endpoints with setup violations.
+       final |       0 |     111 |        2 |      0 |     0 |    +0.0% |   25.110 | ...
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   [INFO FLW-0977] wires of 28604 nets cleared, every net is routed again from its guides
+
+The router's markers by pass were 9,638, 1,874, 1,339, 24, 12, 12, 5, 5, 5,
+4, 2, 2 and 0. The stage took 69 minutes at 8 threads, and its closing
+extraction read -6.3 ps of setup and +9.7 ps of hold.
