@@ -342,3 +342,53 @@ since the incremental route had stopped with DRT-1231 in S6
 The router's markers by pass were 9,638, 1,874, 1,339, 24, 12, 12, 5, 5, 5,
 4, 2, 2 and 0. The stage took 69 minutes at 8 threads, and its closing
 extraction read -6.3 ps of setup and +9.7 ps of hold.
+
+Flat timing of T22 (``scripts/flat_timing``, both netlists with sign-off's
+extraction of each level; the full excerpt is :doc:`flat_timing`) misses
+setup by 6.3 ps on four endpoints, all in the table-read class of R5
+(``u_arbiter/issue_source[2]`` to ``g_pair[3].u_broadcast/check_domain[4]``),
+and meets hold with 11.0 ps at FF. The probe path, -52.5 ps after routing,
+passes after the ECO's repair. The clock figures against T20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T20
+     - T22
+     - Limit
+   * - insertion, largest, SS
+     - 545.3 ps
+     - 545.0 ps
+     - 595 ps
+   * - spread across levels, SS
+     - 91.1 ps
+     - 62.1 ps
+     - 100 ps
+   * - spread across levels, FF
+     - 99.9 ps
+     - 69.5 ps
+     - 100 ps
+   * - spread inside a slice, SS
+     - 54.0 ps
+     - 54.0 ps
+     - 80 ps
+
+At SS the earliest sink is now a slice's stage 2 SRAM
+(``u_slice_6/g_stage[2].u_stage/u_sram/u_ram/clk``, 482.9 ps) and the latest
+a source table row of the spine (``u_source_table/g_row[143].row[6]``,
+545.0 ps). At FF the earliest is a port buffer register of the spine
+(293.6 ps) and the latest a slice's stage 0 SRAM (363.1 ps). Both spreads are
+within the 90 ps aimed at, and the largest insertion stays 10 ps above the
+535 ps aimed at.
+
+The per-context port budget table failed on 24 rows. The inputs hold in all
+eight contexts (latest +1.3 ps at ``u_slice_6/entry_data[33]``, earliest
++10.6 ps at ``u_slice_0/check_first[13]``). The outputs do not: the probe
+entry of slices 4 to 7 must leave 17.0 to 128.0 ps before the 309 ps that the
+600 ps budget leaves the slice, two outputs of slices 0 and 1 change 16.6 and
+18.4 ps later than the 8 ps early budget allows at FF, and in shift mode
+every slice's scan ports miss their half-period budgets by 158 to 511 ps,
+since each chain runs between two top ports that take half the period each.
+The budgets were left as they are in this run, because a change rebuilds the
+slice and the probe path's top part must shrink with it.
