@@ -12,9 +12,13 @@ document.
 
 Each figure below names the recorded run that it comes from, in brackets or
 in a column of its own. T20 is the routed top with its ECO stage, built on
-the slice of run S4. The runs are described in the run table. The block is
-not signed off, and the open items are listed under `What is not signed
-off`_.
+the slice of run S4, before the RTL and clock changes that followed the
+freeze. T22 is the present top, the final stage of the routed database that
+the clean run S6 built, on the same slice. Figures marked T20 have not yet
+been measured again on T22; the clock, flat timing, budget and cell figures
+of T22 are in the run records and in the generated flat timing excerpt. The
+runs are described in the run table. The block is not signed off, and the
+open items are listed under `What is not signed off`_.
 
 Hand-off views
 --------------
@@ -422,16 +426,21 @@ the typical view too.
 What is not signed off
 ----------------------
 
-- Setup at the top misses by 19.3 ps at SS in the ``func`` mode on 12
-  endpoints (TNS -96.2 ps), from the ring's held address through the source
-  table's read multiplexer to ``u_sequencer/held_entry`` (T20). Flat timing
-  misses on the same path by 19.3 ps on 8 endpoints (T20).
-- The spread of ``clk`` over every sink is 99.9 ps at FF against the limit of
-  100 ps (T20), which leaves no room for a change to the spine's clock.
-- No ``make signoff`` run of the present flow has completed. T20 ran the
-  present final stage on the routed database of T18.
-- Sign-off's DRC ran on 393 of the top's 1,961 windows (T20).
+- Setup misses by 6.3 ps at SS in the ``func`` mode on 4 endpoints, from the
+  issue register's source ID through the source table's check read to the
+  broadcast copies' ``check_domain`` (T22, flat timing).
+- The slice's port budgets do not hold in every placed context (T22): the
+  probe entry of pairs 2 and 3 needs up to 128 ps more than the output budget
+  of 600 ps gives the top, two outputs of pair 0 change up to 18.4 ps later
+  than the early budget allows at FF, and in shift mode the scan ports of
+  every slice miss their half-period budgets. The input budgets hold. The
+  budgets above are therefore the slice's own constraints, not yet a split
+  that every context meets.
+- No ``make signoff`` run of the present flow has completed: S6 stopped in the
+  top's ECO router with DRT-1231, and T22 ran the final stage with
+  ``ECO_ROUTE_ALL=1``.
+- The largest insertion delay, 545.0 ps at SS (T22), is within the limit of
+  595 ps but above the 535 ps aimed at.
 - The SRAM has no layout and only a typical timing view.
-- The per-context port budget table of flat timing was not part of T20.
-- The views of T20 were built by ``make handoff`` outside a ``make signoff``
-  run.
+- The hand-off views were built by ``make handoff`` from T20's databases and
+  have not been built from T22's.
