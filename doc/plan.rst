@@ -495,28 +495,29 @@ tree cells that placement adds. Those are measured on the routed levels by
      - Synthesized area (um2)
    * - spine
      - 17,600
-     - 18,107
+     - 18,124
      - 2,474.6
    * - slice, each of eight
      - 21,000
      - 22,424
      - 2,410.1
 
-The spine now stands 507 cells over its corrected plan. Of the 470 cells that
-it gained after the first synthesis, 421 are in the source table, whose ring
-read now passes a register stage of 16 groups of 7 bits.
+The spine now stands 524 cells over its corrected plan. Of the 487 cells that
+it gained after the first synthesis, most are in the source table, whose ring
+read now passes a register stage of 16 groups of 7 bits, and in the delay
+line, which carries a probe's slice.
 
 Most of the spine's difference from the first estimate of 13,000 lies in the
-source table, which holds 9,791 cells, more than half of the spine. Its 256
+source table, which holds 9,782 cells, more than half of the spine. Its 256
 rows of 7 bits are only 1,792 flops and 256 clock gates, and the ring read
-register adds 112 flops. The other 7,631 cells are the row write decode and
+register adds 112 flops. The other 7,622 cells are the row write decode and
 the two 256-row read ports, one for the check on its way to the broadcast
 registers and one for the ring. The four port buffers follow with 1,668 cells
 (155 flops each, for two entries of 76 bits), then the four broadcast copies
-(1,428, one copy for each slice pair), the merge (1,163) and the range unit
-(421). These five units hold 14,471 cells, 80% of the spine. The arbiter, the
+(1,428, one copy for each slice pair), the merge (1,147) and the range unit
+(413). These five units hold 14,438 cells, 80% of the spine. The arbiter, the
 sequencer, both sides of the ring handshake, the delay line and the reset
-synchronizers hold 3,574, and the top module's own logic 62.
+synchronizers hold 3,619, and the top module's own logic 67.
 
 The slice stands 1,424 cells (7%) over its plan. Its 16 lanes hold 15,152
 cells (947 each), two thirds of the slice. Each stage adds its compare
@@ -536,7 +537,7 @@ gates, synchronizers and the SRAM wrapper are counted in the unit that holds
 them. Copies with equal counts share a line, which gives the cells and area of
 all copies together.
 
-.. list-table:: spine (``iopmp``, sources 06cbca34990d)
+.. list-table:: spine (``iopmp``, sources 69221d742520)
    :header-rows: 1
 
    * - Instance
@@ -547,8 +548,8 @@ all copies together.
    * - (own logic)
      - ``iopmp``
      - 1
-     - 62
-     - 5.4
+     - 67
+     - 6.1
    * - ``g_pair[*].u_broadcast``
      - ``iopmp_broadcast``
      - 4
@@ -558,27 +559,27 @@ all copies together.
      - ``iopmp_port_buffer``
      - 4
      - 1,668
-     - 267.0
+     - 267.1
    * - ``u_arbiter``
      - ``iopmp_arbiter``
      - 1
-     - 945
-     - 115.1
+     - 955
+     - 124.7
    * - ``u_delay_line``
      - ``iopmp_delay_line``
      - 1
-     - 199
-     - 34.1
+     - 242
+     - 41.6
    * - ``u_merge``
      - ``iopmp_merge``
      - 1
-     - 1,163
-     - 173.5
+     - 1,147
+     - 172.7
    * - ``u_range``
      - ``iopmp_range``
      - 1
-     - 421
-     - 45.4
+     - 413
+     - 42.8
    * - ``u_reset_sync``
      - ``iopmp_reset_sync``
      - 1
@@ -597,18 +598,18 @@ all copies together.
    * - ``u_sequencer``
      - ``iopmp_sequencer``
      - 1
-     - 1,372
-     - 168.4
+     - 1,364
+     - 168.5
    * - ``u_source_table``
      - ``iopmp_source_table``
      - 1
-     - 9,791
-     - 1,290.7
+     - 9,782
+     - 1,288.8
    * - total
      -
      -
-     - 18,107
-     - 2,474.6
+     - 18,124
+     - 2,487.2
 
 Macros left out of the counts: 8 ``iopmp_slice``.
 

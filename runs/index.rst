@@ -317,6 +317,28 @@ hold is not meaningful. Area is standard-cell area without macros.
      - 
      - 4,533.9
      - :doc:`top_closure`
+   * - S6
+     - slice
+     - ``9aae1bc``
+     - ``make signoff`` from a clean clone: GDS, SIGNOFF PASS
+     - +10.3
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 2,588.7
+     - :doc:`make_signoff`
+   * - T22
+     - top
+     - ``9aae1bc`` route (S6), final stage at ``99d5118`` with ``ECO_ROUTE_ALL=1``
+     - GDS with the ECO, ``signoff run``, own checks
+     - -6.3 (flat)
+     - -23.3
+     - +11.0 (FF, flat)
+     - 0
+     - 0 router markers; sign-off DRC, LVS and routing clean
+     - 4,335.4
+     - :doc:`top_closure`
    * - M1
      - both
      - ``e4d5e31``

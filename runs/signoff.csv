@@ -2,20 +2,20 @@ name,figure,value
 iopmp,bench_idle_latency_cycles,11
 iopmp,bench_stages,4
 iopmp,bench_throughput_pct,100
-iopmp,cell_area_um2,4289.84
+iopmp,cell_area_um2,4335.42
 iopmp,core_area_um2,188901
 iopmp,die_area_um2,190814
 iopmp,excepted_endpoints,568
 iopmp,exceptions,7
-iopmp,hold_slack_ns,0.002409
+iopmp,hold_slack_ns,0.012039
 iopmp,idle_latency_over_stages,7
 iopmp,max_delays_ns,0.937
 iopmp,period_ns,0.937
-iopmp,power_mw,226.51
-iopmp,setup_slack_ns,-0.019323
-iopmp,synth_cells,17637
-iopmp,timed_endpoints,19692
-iopmp,wire_length_um,642728
+iopmp,power_mw,226.812
+iopmp,setup_slack_ns,-0.006273
+iopmp,synth_cells,18124
+iopmp,timed_endpoints,20230
+iopmp,wire_length_um,638856
 iopmp_slice,bench_idle_latency_cycles,11
 iopmp_slice,bench_stages,4
 iopmp_slice,bench_throughput_pct,100
@@ -26,7 +26,7 @@ iopmp_slice,excepted_endpoints,0
 iopmp_slice,exceptions,1
 iopmp_slice,hold_slack_ns,0.011048
 iopmp_slice,period_ns,0.937
-iopmp_slice,power_mw,27.3072
+iopmp_slice,power_mw,28.1293
 iopmp_slice,setup_slack_ns,0.010303
 iopmp_slice,synth_cells,22424
 iopmp_slice,timed_endpoints,6338
