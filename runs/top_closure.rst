@@ -392,3 +392,33 @@ every slice's scan ports miss their half-period budgets by 158 to 511 ps,
 since each chain runs between two top ports that take half the period each.
 The budgets were left as they are in this run, because a change rebuilds the
 slice and the probe path's top part must shrink with it.
+
+Sign-off of T22
+---------------
+
+``signoff run signoff/iopmp.toml --record`` on T22 (49 minutes at 8 jobs):
+
+.. code-block:: text
+
+   OPEN  slack        29 of 30 items passed, 112 s
+           fail setup/func/SS: -0.006273 ns (at least 0), u_arbiter/issue_source[2]$_DFF_P_/QN to g_pair[3].u_broadcast/check_domain[4]$_DFF_P_/D; 4 of 9991 endpoints miss, by 0.02328 ns in all
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail iopmp_slice: build/signoff/iopmp_slice/report.json says PASS, but changed since: rtl/iopmp_sequencer.sv, rtl/iopmp_port_buffer.sv, ...
+   SIGNOFF FAIL iopmp (not signed off): 27 passed; failed: levels; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Routing, DRC (393 of 1,961 windows), LVS, IR drop (1.463%), clocks (slew
+39.3 ps at TT), electrical limits, equivalence, gate-level simulation,
+coverage (99.5% and 99.4%) and mutants (27 of 30, 18 of 20) pass. Hold is
++12.0 ps at FF. The levels check failed because the slice's sign-off folder
+of the working build still held S4's run, whose record of the RTL predates
+the changes to the spine's files. A new ``signoff run`` of the working
+build's slice (the layout of S4; its GDS differs from S6's only in the
+header's date) gave SIGNOFF PASS, 29 passed, and the levels check alone then
+passed (``--only levels``).
+
+The project's own checks on T22: the scan shift simulation shifted all ten
+chains and refused the cut chain, ``scripts/cell_checks`` passed (hold
+buffers 6.71% of the top's cell area and 3.82% flat, SLVT 0%, channels
+10.8 um) and refused its bad cases, ``make formal`` passed, and
+``scripts/flat_timing`` failed with the 25 misses above and refused its bad
+case.
