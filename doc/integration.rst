@@ -230,35 +230,31 @@ later than the spine's, as the flat ranges below show.
      - FF
      - Run
    * - mean at the spine's registers, timing view without a port driver
-     - 438.4 ps
-     - 258.1 ps
-     - T20, ``make handoff``
-   * - mean at the spine's registers, with the SDC's BUFx2 on ``clk``
-     - 450.0 ps
-     - 264.2 ps
-     - T20, sign-off
-   * - spine's sinks, flat, with the BUFx2
-     - 454.2 to 521.7 ps
-     - 264.1 to 305.8 ps
-     - T20, flat timing
+     - 476.7 ps
+     - 280.9 ps
+     - T22, ``make handoff``
+   * - spine's sinks, flat, with the SDC's BUFx2 on ``clk``
+     - 505.8 to 545.0 ps
+     - 293.6 to 326.4 ps
+     - T22, flat timing
    * - slices' flops and SRAM clock pins, flat, with the BUFx2
-     - 481.2 to 545.3 ps
-     - 322.4 to 363.9 ps
-     - T20, flat timing
+     - 482.9 to 544.7 ps
+     - 323.8 to 363.1 ps
+     - T22, flat timing
    * - spread over every sink (limit 100 ps)
-     - 91.1 ps
-     - 99.9 ps
-     - T20, flat timing
+     - 62.1 ps
+     - 69.5 ps
+     - T22, flat timing
    * - spread inside one slice (limit 80 ps)
      - 54.0 ps
      - 34.2 ps
-     - T20, flat timing
+     - T22, flat timing
    * - slice's own mean from its ``clk`` pin, timing view
      - 184.6 ps
      - 113.3 ps
      - S4, slice views
 
-The typical view gives 323.8 ps (T20, ``make handoff``). Insertion stays
+The typical view gives 352.3 ps (T22, ``make handoff``). Insertion stays
 under the 595 ps limit at every sink. The clock slew at the registers is at
 most 39.0 ps in the spine (T20) and 42.5 ps in the slice (S4), at TT against
 a limit of 60 ps. Inside the block the tree is timed with 28 ps of setup and
@@ -442,5 +438,6 @@ What is not signed off
 - The largest insertion delay, 545.0 ps at SS (T22), is within the limit of
   595 ps but above the 535 ps aimed at.
 - The SRAM has no layout and only a typical timing view.
-- The hand-off views were built by ``make handoff`` from T20's databases and
-  have not been built from T22's.
+- The hand-off views of T22 were built by ``make handoff`` from the working
+  build's final databases and its sign-off runs, not from a complete
+  ``make signoff`` run.

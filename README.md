@@ -76,7 +76,11 @@ with the scan shift simulation, the four-state start-up check, the slice's
 flow to GDS and its sign-off, the top's clock trunk and spread, the top's
 routing, DRC, LVS, IR and electrical sign-off, flat timing with the clock
 arrival table and the per-context port budget table, the hand-off views
-(`make handoff`), the integration notes and the pin plan.
+(`make handoff`, all 33 built from T22's databases), the integration notes
+and the pin plan. T22's own sign-off passed 27 checks with slack open; its
+levels check, first failed on a stale slice run of the working build,
+passed against a slice run at the present RTL
+([runs/top_closure.rst](runs/top_closure.rst)).
 
 Open, each in `signoff/pending`:
 
