@@ -40,9 +40,10 @@ foreach net [dict values $tree] {
   }
 }
 
-# each SRAM joins the nearest ungated net that is driven at least 40 ps before the flops' median, which leaves
-# room for the SRAM's root buffer and wire, and the branch buffers below bring it to the median
-set sram_lead 40
+# each SRAM joins the nearest ungated net that is driven at least 60 ps before the flops' median, which leaves
+# room for the SRAM's root buffer and wire, and the branch buffers below bring it to the median; at 40 ps the
+# stage 3 SRAM of S8 was clocked 16 ps after the median with no branch buffer and set the slice's worst setup path
+set sram_lead 60
 foreach entry $::sram_clock_pins {
   set pin [lindex $entry 0]
   lassign [$pin getAvgXY] found x y
