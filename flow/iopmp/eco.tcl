@@ -64,12 +64,17 @@ foreach inst [$block getInsts] {
 set_dont_use $::env(ECO_DONT_USE)
 
 # margins in percent of the limits and in ps, for the extraction's distance from sign-off's and for the
-# placement estimate of a repaired net against its routed wire; the slice's view lets an input change as early
-# as its own 15 ps hold margin allows, and T23 then broke the slice's 30 ps early budget by up to 3.5 ps at
-# a 10 ps margin here, so hold is repaired to 20 ps
+# placement estimate of a repaired net against its routed wire
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 40 -skip_pin_swap -verbose
-repair_timing -hold -hold_margin 20 -verbose
+
+# the slice's view lets an input change as early as its own 15 ps hold margin allows, and T23 broke the slice's
+# 30 ps early budget by up to 3.5 ps at a 10 ps margin here; a hold uncertainty of 18 ps on the slices' clock
+# pins (the SDC's 8 ps and 10 more) repairs the slice inputs to 20 ps for this repair only, since T24, which
+# repaired every path to 20 ps, put in 1,557 hold buffers and took the top's hold buffers to 10.13% of its area
+set_clock_uncertainty -hold 18 [get_pins u_slice_*/clk]
+repair_timing -hold -hold_margin 10 -verbose
+unset_clock_uncertainty -hold [get_pins u_slice_*/clk]
 
 # legalization moves only the cells that the repair added or resized
 set changed {}
