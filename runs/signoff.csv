@@ -2,32 +2,32 @@ name,figure,value
 iopmp,bench_idle_latency_cycles,11
 iopmp,bench_stages,4
 iopmp,bench_throughput_pct,100
-iopmp,cell_area_um2,4307.57
+iopmp,cell_area_um2,4418.47
 iopmp,core_area_um2,188901
 iopmp,die_area_um2,190814
 iopmp,excepted_endpoints,568
 iopmp,exceptions,7
-iopmp,hold_slack_ns,0.006776
+iopmp,hold_slack_ns,0.017696
 iopmp,idle_latency_over_stages,7
 iopmp,max_delays_ns,0.937
 iopmp,period_ns,0.937
-iopmp,power_mw,232.671
-iopmp,setup_slack_ns,0.016656
+iopmp,power_mw,232.715
+iopmp,setup_slack_ns,0.021423
 iopmp,synth_cells,17435
 iopmp,timed_endpoints,20326
-iopmp,wire_length_um,603385
+iopmp,wire_length_um,603638
 iopmp_slice,bench_idle_latency_cycles,11
 iopmp_slice,bench_stages,4
 iopmp_slice,bench_throughput_pct,100
-iopmp_slice,cell_area_um2,2611.12
+iopmp_slice,cell_area_um2,2564.17
 iopmp_slice,core_area_um2,16124.3
 iopmp_slice,die_area_um2,16688.9
 iopmp_slice,excepted_endpoints,0
 iopmp_slice,exceptions,1
-iopmp_slice,hold_slack_ns,0.010112
+iopmp_slice,hold_slack_ns,0.007757
 iopmp_slice,period_ns,0.937
-iopmp_slice,power_mw,28.1473
-iopmp_slice,setup_slack_ns,0.012836
+iopmp_slice,power_mw,28.1319
+iopmp_slice,setup_slack_ns,0.013194
 iopmp_slice,synth_cells,22424
 iopmp_slice,timed_endpoints,6338
-iopmp_slice,wire_length_um,182984
+iopmp_slice,wire_length_um,181613
