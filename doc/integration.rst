@@ -11,13 +11,15 @@ asynchronous to it. What is seen at the ports is specified in the interface
 document.
 
 Each figure below names the recorded run that it comes from, in brackets or
-in a column of its own. S7 and T23 are the slice and the top of the last
-clean ``make signoff``, which gave SIGNOFF PASS at both levels. T20 is an
-earlier routed top, before the RTL and clock changes that followed the
-freeze, and figures marked T20 have not yet been measured again. The runs are
-described in the run table. The block is not signed off, because flat timing
-misses the clock targets, and the open items are listed under `What is not
-signed off`_.
+in a column of its own. S9 and T24 are the slice and the top of the last
+clean ``make signoff``, which gave SIGNOFF PASS at both levels and passed flat
+timing. S7 and T23 are those of the clean run before it, from which the
+hand-off views and the pin plan were built. T20 is an earlier routed top,
+before the RTL and clock changes that followed the freeze, and figures marked
+T20 have not yet been measured again. The runs are described in the run
+table. The block is not signed off, because the top's hold buffers take more
+than their share of its cell area, and the open items are listed under `What
+is not signed off`_.
 
 Hand-off views
 --------------
@@ -185,35 +187,36 @@ because the merge registers of pairs 0 and 1 are clocked after the slices.
      - 6,000 ps max, -32 ps min
 
 The paths between the spine and the slices meet timing in all eight contexts
-in the flat timing of T23, which reads every slice's netlist and extraction in
+in the flat timing of T24, which reads every slice's netlist and extraction in
 place:
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Paths between spine and slices, flat (T23)
+   * - Paths between spine and slices, flat (T24)
      - SS
      - FF
    * - setup into the slices
-     - +95.8 ps
-     - +384.2 ps
+     - +103.7 ps
+     - +374.3 ps
    * - hold into the slices
-     - +109.8 ps
-     - +8.0 ps
+     - +124.4 ps
+     - +22.5 ps
    * - setup out of the slices
-     - +40.2 ps
-     - +328.2 ps
+     - +39.1 ps
+     - +307.7 ps
    * - hold out of the slices
-     - +65.6 ps
-     - +66.2 ps
+     - +28.1 ps
+     - +40.2 ps
 
 The flat timing script writes the budget that each of the eight contexts
 uses, per slice and port group, to ``build/signoff-own/flat/port_budgets.txt``.
-In T23 every output and scan budget holds in every context. The tightest are
-``result_entry`` of ``u_slice_6``, needed by 167.5 ps against the slice's
-160 ps, and ``entry_data[14]`` of ``u_slice_1``, which changes at 26.5 ps at
-FF, 3.5 ps before the slice's early budget of 30 ps.
+In T24 every budget holds in every context. The tightest are
+``result_entry[61]`` of ``u_slice_7``, needed by 163.2 ps against the slice's
+160 ps, ``entry_data[45]`` of ``u_slice_6``, which arrives at 610.0 ps against
+630 ps at SS, and ``check_domain[3]`` of ``u_slice_1``, which changes at
+40.8 ps at FF against the slice's early budget of 30 ps.
 
 Clocks
 ------
@@ -240,39 +243,37 @@ later than the spine's, as the flat ranges below show.
      - 265.4 ps
      - T23, ``make handoff``
    * - spine's sinks, flat, with the SDC's BUFx2 on ``clk``
-     - 478.0 to 518.8 ps
-     - 277.7 to 312.6 ps
-     - T23, flat timing
+     - 497.4 to 541.6 ps
+     - 288.5 to 327.2 ps
+     - T24, flat timing
    * - slices' flops and SRAM clock pins, flat, with the BUFx2
-     - 497.8 to 614.9 ps
-     - 330.6 to 431.6 ps
-     - T23, flat timing
+     - 464.4 to 523.3 ps
+     - 316.9 to 346.4 ps
+     - T24, flat timing
    * - spread over every sink (limit 100 ps)
-     - 137.0 ps
-     - 153.9 ps
-     - T23, flat timing
+     - 77.2 ps
+     - 57.9 ps
+     - T24, flat timing
    * - spread inside one slice (limit 80 ps)
-     - 103.4 ps
-     - 90.2 ps
-     - T23, flat timing
+     - 47.5 ps
+     - 21.3 ps
+     - T24, flat timing
    * - slice's own mean from its ``clk`` pin, timing view
      - 184.1 ps
      - 112.8 ps
      - S7, slice views
 
-The typical view gives 332.7 ps (T23, ``make handoff``). The latest sink of
-every slice is its stage 2 SRAM, up to 614.9 ps at SS, above the limit of
-595 ps. Without the stage 2 SRAMs the slices' sinks end at 539.0 ps at SS and
-360.4 ps at FF, and the spread over every sink is 61.0 ps at SS and 82.7 ps
-at FF. The clock slew at the registers is at most 39.0 ps in the spine (T20)
+The typical view gives 332.7 ps (T23, ``make handoff``). In T24 the latest
+sink at SS is a broadcast register of pair 0 at 541.6 ps, under the limit of
+595 ps, and the earliest is a slice's stage 2 SRAM clock pin. The clock slew at the registers is at most 39.0 ps in the spine (T20)
 and 42.5 ps in the slice (S4), at TT against a limit of 60 ps. Inside the
 block the tree is timed with 28 ps of setup and 8 ps of hold uncertainty and
 5% on-chip variation, so jitter and chip-level variation at the ``clk`` pin
 must stay within those.
 
 ``ring_clk`` runs at 100 MHz from its own pin, asynchronous to ``clk``, and
-clocks the ring side of the spine, whose flops form scan chain 1. Its sinks are reached 121.1 to
-140.4 ps after the pin at SS and 64.6 to 84.6 ps at FF (T23, flat timing),
+clocks the ring side of the spine, whose flops form scan chain 1. Its sinks are reached 122.4 to
+133.1 ps after the pin at SS and 65.8 to 76.6 ps at FF (T24, flat timing),
 and its mean at the registers is 114.6 ps at SS and 67.1 ps at FF (T20,
 sign-off). The crossings between the two clocks are toggle handshakes behind
 two-flop synchronizers, bounded to one main period of wire.
@@ -431,13 +432,11 @@ the typical view too.
 What is not signed off
 ----------------------
 
-- The clock targets in flat timing (T23): each slice's stage 2 SRAM is
-  clocked up to 614.9 ps after the ``clk`` pin at SS, above the 595 ps limit,
-  and it sets the spread over both levels (137.0 ps at SS, 153.9 ps at FF)
-  and inside each slice (103.4 ps at SS) above their limits. The slice's
-  clock script has been changed to clock each SRAM from a net ahead of the
-  flops' median, and the next ``make signoff`` rebuilds both levels with it.
-- Pair 0's ``entry_data[14]`` reaches slices 0 and 1 up to 3.5 ps before the
-  slice's 30 ps early budget at FF (T23). The final stage now repairs hold to
-  20 ps.
+- The top's hold buffers take 10.13% of its cell area in T24, against the
+  limit of under 10% (3.60% over the flat block). The final stage repaired
+  every path of the top to 20 ps of hold, and now repairs only the slice
+  inputs to 20 ps and the rest to 10 ps. The next ``make signoff`` measures
+  it.
+- The hand-off views, the pin plan and the figures marked T23 come from the
+  clean run before T24.
 - The SRAM has no layout and only a typical timing view.
