@@ -797,12 +797,14 @@ at a tenth inside each (535, 90 and 72 ps).
 Inside the slice the tree builder clocks the flops and clock gates. The SRAM
 clock pins are held out of it, because it would clock them from a macro tree
 of their own well ahead of the flops. Each SRAM then joins the nearest
-ungated net whose driver is clocked at least 40 ps before the flops' median,
+ungated net whose driver is clocked at least 60 ps before the flops' median,
 through a branch buffer beside that net's driver, and its branch gets further
 buffers until its arrival lies within 15 ps of the median. Only nets that
 early are taken, because the tree builder puts delay buffers ahead of some
 ungated branches, and an SRAM on such a branch cannot be brought earlier (run
-S7's stage 2 SRAM stood 94 ps after the median).
+S7's stage 2 SRAM stood 94 ps after the median). With a lead of 40 ps, run
+S8's stage 3 SRAM still stood 16 ps after the median with no branch buffer,
+and it set the slice's worst setup path.
 
 Scan
 ----
