@@ -10,7 +10,7 @@ logic is the spine, and eight mirrored instances of the hardened slice
 
 ![Routed top: eight slices with their cells (blue) and SRAMs (amber), the spine's and south block's cells (green) and the clock trunk (red)](runs/iopmp_layout.png)
 
-The picture is the routed top of run T23 in [runs](runs/index.rst), drawn by
+The picture is the routed top of run T24 in [runs](runs/index.rst), drawn by
 `make picture`'s script from the final databases of both levels: slices with
 their cells (blue) and four SRAMs each (amber), the spine's repeaters and the
 south block's cells (green), and the clock trunk up the spine's axis with its
@@ -19,58 +19,45 @@ four pair taps (red).
 ## Status
 
 The design is not signed off, and release 1.0 has not been made. The last
-clean `make signoff` (slice S7, top T23) built both levels from a fresh clone
-of `b6e6f9e` to GDS, and `signoff run` gave SIGNOFF PASS at both levels: the
-slice at `b6e6f9e`, the top at `92955e1`, which only removes the top's setup
-row from `signoff/pending` ([runs/make_signoff.rst](runs/make_signoff.rst)).
-Every project check passed except `scripts/flat_timing`, which misses the
-clock targets: each slice's stage 2 SRAM was hung on a late branch of the
-slice's tree, which puts its clock pin 614.9 ps after the `clk` pin and
-spreads the clock over 100 ps. Pair 0's `entry_data[14]` also changes up to
-3.5 ps before the slice's early input budget at FF.
+clean `make signoff` (slice S9, top T24) built both levels from a fresh clone
+of `66fe3c0` to GDS in 4 hours 10 minutes
+([runs/make_signoff.rst](runs/make_signoff.rst)). `signoff run` gave SIGNOFF
+PASS at both levels, and so did `signoff run --release` at the slice, in its
+own folder of the clone. The project's own checks passed, flat timing among
+them: the clock targets are met at SS and FF in both modes, with 77.2 ps of
+spread over both levels and 47.5 ps inside a slice at SS, and every slice
+port budget holds in all eight contexts.
 
-Both causes are fixed in the flow at `87662af` and `e33f334`: the slice's
-clock script now clocks each SRAM from a net ahead of the flops' median (a
-clock tree trial on S7's placement put the four SRAMs within -6 and +16 ps of
-it), and the top's final stage repairs hold to 20 ps. The slice built again
-with the new script in the working build (S8) spreads its clock over 35.3 ps
-against S7's 103.7 ps, and sign-off's timing checks pass on it with +0.5 ps of
-setup and +7.3 ps of hold. The top has not yet been built on it, and the next
-clean `make signoff` of both levels is the run that can sign off.
+One own check failed. The top's hold buffers take 10.13% of its cell area
+against the limit of under 10% (3.60% flat). The final stage repaired every
+path of the top to 20 ps of hold, where only the slice inputs need that
+margin. It now repairs the slice inputs to 20 ps and the rest to 10 ps, which
+the next clean run measures.
 
-Since T22, the check's source read takes a one-hot group and row from the
-issue register, the slice's port budgets follow the worst of the eight placed
-contexts, and the top's final stage routes again only the nets that its
-repair touches and those of the cells beside them
-([runs/top_closure.rst](runs/top_closure.rst)). T23's final stage rerouted
-2,680 nets and kept the rest, and extracted +16.7 ps of setup where T22 had
--6.3 ps.
-
-Figures are from S7 and T23 at `b6e6f9e` (the top's sign-off at `92955e1`).
-Later commits change the slice's clock script, the final stage's hold margin,
-documents and records.
+Figures are from S9 and T24 at `66fe3c0`. Later commits change the top's
+final stage, documents and records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock | 937 ps, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | slice +12.8 ps setup, +10.1 ps hold (FF); top +16.7 ps setup, +6.8 ps hold (FF); flat +12.9 ps setup, +8.0 ps hold (FF); all extracted | S7, T23 |
+| Main clock | 937 ps, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | slice +13.2 ps setup, +7.8 ps hold (FF); top +21.4 ps setup, +17.7 ps hold (FF); flat +33.8 ps setup, +7.8 ps hold (FF); all extracted | S9, T24 |
 | Latency, request to response, no contention | at most 12 cycles | 11 cycles | bench `latency` |
 | Throughput | one check per cycle | 100.0000% over 10,240 cycles | bench `workload` |
-| Slice cells | 21,000 planned | 22,424 synthesized at `STAGES` = 4 | S7, `scripts/unit_cells` |
-| Spine cells | 17,600 planned (first 13,000) | 17,435 synthesized; 27,881 placed, with repeaters, the clock tree and 4,666 hold buffers | `scripts/unit_cells`, T23 `scripts/cell_checks` |
-| Slice starting utilization | 54%, 1.5:1, short edge on the spine | 54.00%, 157.680 x 105.840 um (16,688.9 um2 of 16,700), west edge 105.840 um | S7, `scripts/cell_checks` |
-| Top outline | from the slices, at most 191,000 um2 | 365.040 x 522.720 um (190,813.7 um2) | T23 |
-| Channels between slices | at most 12 um | 10.8 um | T23, `scripts/cell_checks` |
-| Insertion delay | at most 595 ps | **614.9 ps** at the slices' stage 2 SRAMs, 539.0 ps at every other sink, flat, SS | T23, `scripts/flat_timing` |
-| Skew | 80 ps in a slice, 100 ps across levels | **103.4 ps** in a slice (SS); across levels **137.0 ps** at SS and **153.9 ps** at FF, 61.0 and 82.7 ps without the stage 2 SRAMs; flat | T23, `scripts/flat_timing` |
-| Slice port budgets in all eight contexts | the slice's own budgets | every output and scan budget met; inputs met latest (+73.1 ps), **-3.5 ps** earliest at FF (`u_slice_1/entry_data[14]`) | T23, `scripts/flat_timing` |
-| Clock slew | 60 ps at TT | slice 43.2 ps, top 40.9 ps | S7, T23 |
-| Hold buffers | under 10% of cell area | slice 3.90%, top 7.90%, flat 4.58% | T23, `scripts/cell_checks` |
-| SLVT share | at most 28% of cells | 0% | T23, `scripts/cell_checks` |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.31%, top 1.54% | S7, T23 |
-| Mutants | 26 of 30, 14 of 20 | top 27/30 and 19/20 (the stage check flag's survivor proved to change no port), slice 30/30 and 15/20 | S7, T23 |
-| RTL coverage | 90% of lines and branches | top 99.5% and 99.4%, slice 100% and 100% | S7, T23 |
-| DRC, LVS | no class of error beyond a stock block's | clean at both levels (DRC on the windows that `signoff` samples) | S7, T23 |
-| Scan | every chain shifts | every chain of the routed top and slices shifts; a cut chain is refused | T23, `scripts/scan_shift_sim` |
+| Slice cells | 21,000 planned | 22,424 synthesized at `STAGES` = 4 | S9, `scripts/unit_cells` |
+| Spine cells | 17,600 planned (first 13,000) | 17,435 synthesized; 29,370 placed, with repeaters, the clock tree and 6,137 hold buffers | `scripts/unit_cells`, T24 `scripts/cell_checks` |
+| Slice starting utilization | 54%, 1.5:1, short edge on the spine | 54.00%, 157.680 x 105.840 um (16,688.9 um2 of 16,700), west edge 105.840 um | S9, `scripts/cell_checks` |
+| Top outline | from the slices, at most 191,000 um2 | 365.040 x 522.720 um (190,813.7 um2) | T24 |
+| Channels between slices | at most 12 um | 10.8 um | T24, `scripts/cell_checks` |
+| Insertion delay | at most 595 ps | 541.6 ps at SS, 346.4 ps at FF, largest over every sink, flat | T24, `scripts/flat_timing` |
+| Skew | 80 ps in a slice, 100 ps across levels | 47.5 ps in a slice at SS (21.3 ps at FF); across levels 77.2 ps at SS and 57.9 ps at FF; flat | T24, `scripts/flat_timing` |
+| Slice port budgets in all eight contexts | the slice's own budgets | all met: inputs +20.0 ps latest (SS) and +10.8 ps earliest (FF), outputs +3.2 ps (SS) and +21.6 ps (FF) | T24, `scripts/flat_timing` |
+| Clock slew | 60 ps at TT | slice 45.8 ps, top 36.8 ps | S9, T24 |
+| Hold buffers | under 10% of cell area | slice 2.19%, top **10.13%**, flat 3.60% | T24, `scripts/cell_checks` |
+| SLVT share | at most 28% of cells | 0% | T24, `scripts/cell_checks` |
+| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.29%, top 1.51% | S9, T24 |
+| Mutants | 26 of 30, 14 of 20 | top 27/30 and 19/20 (the stage check flag's survivor proved to change no port), slice 30/30 and 15/20 | S9, T24 |
+| RTL coverage | 90% of lines and branches | top 99.5% and 99.4%, slice 100% and 100% | S9, T24 |
+| DRC, LVS | no class of error beyond a stock block's | clean at both levels (DRC on the windows that `signoff` samples) | S9, T24 |
+| Scan | every chain shifts | every chain of the routed top and slices shifts; a cut chain is refused | T24, `scripts/scan_shift_sim` |
 
 The plan's cell counts compare with the synthesized netlists; the placed
 counts add repeaters, the clock trees and hold buffers, and are given apart.
@@ -83,19 +70,18 @@ both levels in CI, the proof that the one surviving control mutant of the
 stage check flag changes no port (`make formal`,
 [runs/mutants.rst](runs/mutants.rst)), scan insertion at both levels with the
 scan shift simulation, the four-state start-up check, both levels' flows to
-GDS from a clean clone with SIGNOFF PASS at each level (S7, T23), the final
-stage's incremental route, flat timing with the clock arrival table and the
-per-context port budget table, the hand-off views (`make handoff`, all 33
-built from T23 in the clean clone), the integration notes and the pin plan.
+GDS from a clean clone with SIGNOFF PASS at each level (S9, T24), the final
+stage's incremental route, flat timing with the clock targets met at both
+corners and the per-context port budget table (T24), the hand-off views
+(`make handoff`, all 33 built from T23 in an earlier clean clone), the
+integration notes and the pin plan.
 
-Open, each in `signoff/pending`:
+Open, each in `signoff/pending` where a check stands behind it:
 
-- Flat timing (T23): the clock targets at SS, set by the slices' stage 2
-  SRAMs, and pair 0's `entry_data[14]` 3.5 ps before the slice's early input
-  budget at FF. The fixes are in the flow and need the next clean run.
-- `scripts/flat_timing` judges the clock targets at the slow corner only; at
-  FF the spread over both levels is reported (153.9 ps in T23) but not
-  judged.
+- The top's hold-buffer share, 10.13% in T24 against under 10%. The fix is
+  in the final stage and needs the next clean run.
+- The integration notes, the pin plan and the hand-off views are from T23,
+  and are brought to the clean run that signs off.
 - Release 1.0, which follows a clean run in which every check passes.
 
 ## Tools
