@@ -383,6 +383,28 @@ hold is not meaningful. Area is standard-cell area without macros.
      - 0
      - 
      - :doc:`make_signoff`
+   * - S9
+     - slice
+     - ``66fe3c0``
+     - ``make signoff`` from a clean clone: GDS, SIGNOFF PASS; release bars pass
+     - +13.2
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 2,564.2
+     - :doc:`make_signoff`
+   * - T24
+     - top
+     - ``66fe3c0``
+     - ``make signoff`` from a clean clone: GDS, SIGNOFF PASS, release bars pass; flat timing passes; the top's hold buffers take 10.13% of its cell area
+     - +21.4 (+33.8 flat)
+     - 0
+     - +17.7 (FF; +7.8 flat)
+     - 0
+     - 0 router markers; sign-off DRC, LVS and routing clean
+     - 4,418.5
+     - :doc:`make_signoff`
    * - M1
      - both
      - ``e4d5e31``

@@ -332,3 +332,191 @@ the SDC's driver on ``clk``:
 The setup margin of S8 is 12.3 ps less than S7's, because stage 3's SRAM is
 now the latest sink and launches its read 16 ps after the median. The top
 was not built on S8, so its flat figures are still to be measured.
+
+Fifth make signoff run (S9, T24)
+--------------------------------
+
+``RECORD=1 make signoff`` ran on a clean clone at ``66fe3c0`` with an empty
+build folder and an empty home. Two changes since T23 entered it. The slice's
+clock script now hangs each SRAM on a tree net driven at least 60 ps before
+the flops' median (40 ps in S8), and ``scripts/flat_timing`` judges the clock
+targets at FF as well as at SS. The run took 4 hours and 10 minutes at 8 threads: the slice to
+GDS in 23 minutes, the top to GDS in 2 hours 58 minutes, the top's sign-off
+in 32 minutes and the own checks in 14.
+
+Slice
+^^^^^
+
+The tree step clocked the SRAMs of stages 2 and 3 from an earlier net than in
+S8, and its estimate put all four within 6 ps before and 9 ps after the
+flops' median:
+
+.. code-block:: text
+
+   [INFO FLW-0971] g_stage\[2\].u_stage/u_sram/u_ram clocked from delaynet_1_clk
+   [INFO FLW-0971] g_stage\[3\].u_stage/u_sram/u_ram clocked from delaynet_1_clk
+   [INFO FLW-0972] g_stage[0].u_stage/u_sram/u_ram/clk at 251.6 ps, flops' median 243.2 ps
+   [INFO FLW-0972] g_stage[1].u_stage/u_sram/u_ram/clk at 237.3 ps, flops' median 243.2 ps
+   [INFO FLW-0972] g_stage[2].u_stage/u_sram/u_ram/clk at 238.1 ps, flops' median 243.2 ps
+   [INFO FLW-0972] g_stage[3].u_stage/u_sram/u_ram/clk at 242.4 ps, flops' median 243.2 ps
+
+The tree step put in 729 hold buffers (S8 816, S7 1,291), global routing 43
+more, and the router ended with 0 markers. The slice passed sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS iopmp_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   figures: ... synth_cells=22424 die_area_um2=16689 core_area_um2=16124 cell_area_um2=2564.2 ...
+     power_mw=28.132 period_ns=0.937 setup_slack_ns=0.013194 hold_slack_ns=0.007757
+
+Setup came back from S8's +0.5 ps to +13.2 ps. The clock arrivals inside the
+slice alone, extracted at SS with the SDC's driver on ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - S8
+     - S9
+   * - 1,003 flops, earliest to latest
+     - 234.6 to 264.3 ps
+     - 233.9 to 265.9 ps
+   * - SRAM clock pins, stages 0 to 3
+     - 252.5, 229.4, 242.6, 264.8 ps
+     - 252.0, 232.9, 218.4, 243.8 ps
+   * - spread over every sink (limit 80 ps)
+     - 35.3 ps
+     - 47.5 ps
+
+Top
+^^^
+
+The top (T24) reached GDS in 2 hours 58 minutes. The tree step put in 4,413
+hold buffers and global routing 181, and global routing ended at +7.5 ps of
+setup after repair. The router ended with 0 markers, and the final stage
+started from +19.1 ps of setup and +10.3 ps of hold. Its hold repair to 20 ps
+then put in 1,543 hold buffers, most of them on the spine's own scan and
+port-buffer paths, which already stood above 10 ps. The route that kept the
+untouched wires stopped after 55 minutes on a pin beside the repair, and make
+ran the stage again with every wire cleared, as the rule provides:
+
+.. code-block:: text
+
+   [INFO FLW-0972] the repair added or changed 1581 cells and removed 0
+   [INFO FLW-0978] wires of 14635 nets on 12877 cells beside the changed ones cleared
+   [ERROR DRT-1231] Pin u_source_table/g_row\[62\].row\[5\]$_DFF_P_/SI does not have access point
+   [ERROR FLW-0976] the router stopped on a pin without an access point beside the repair, so the stage runs again with ECO_ROUTE_ALL=1
+   [INFO FLW-0977] wires of 28472 nets cleared, every net is routed again from its guides
+
+The second route ended with 0 markers in 53 minutes. The top passed
+sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS iopmp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   figures: ... synth_cells=17435 die_area_um2=1.9081e+05 core_area_um2=1.889e+05 cell_area_um2=4418.5
+     wire_length_um=6.0364e+05 power_mw=232.71 period_ns=0.937 setup_slack_ns=0.021423 hold_slack_ns=0.017696
+
+The worst setup path runs from ``u_slice_7/result_entry[61]`` to
+``u_merge/probe_data[61]`` (+21.4 ps) and the worst hold path from
+``req2_source[5]`` into the port buffer (+17.7 ps at FF). IR drop is 1.51%
+against the top's 2.0%, clock slew 36.8 ps, mutants 27 of 30 and 19 of 20,
+line and branch coverage 99.5% and 99.4%. DRC, LVS, routing, equivalence and
+gate-level simulation passed, and the levels check passed.
+
+Own checks
+^^^^^^^^^^
+
+Every chain of both levels shifted its pattern and the cut chain was refused.
+``scripts/xcheck`` passed and refused its bad case, ``make formal`` passed,
+and ``scripts/flat_timing`` passed with 0 misses and refused its bad case.
+Flat timing across both levels, extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - T23
+     - T24
+   * - setup, func SS
+     - 0 ps
+     - +12.9 ps
+     - +33.8 ps
+   * - hold, FF
+     - 0 ps
+     - +8.0 ps
+     - +7.8 ps
+   * - largest insertion delay, SS
+     - 595 ps
+     - 614.9 ps
+     - 541.6 ps
+   * - spread over both levels, SS and FF
+     - 100 ps
+     - 137.0 and 153.9 ps
+     - 77.2 and 57.9 ps
+   * - spread across the slices, SS
+     - 100 ps
+     - 117.1 ps
+     - 58.9 ps
+   * - spread inside a slice, SS and FF
+     - 80 ps
+     - 103.4 and 90.2 ps
+     - 47.5 and 21.3 ps
+   * - slice input budgets, latest at SS and earliest at FF
+     - margin of 0 ps
+     - +73.1 and -3.5 ps
+     - +20.0 and +10.8 ps
+   * - slice output budgets, SS and FF
+     - margin of 0 ps
+     - met
+     - +3.2 and +21.6 ps
+
+The clock figures meet the limits at both corners and in both modes, and the
+aims of 90 ps over both levels and 72 ps inside a slice. The largest insertion
+delay stands 6.6 ps above the aim of 535 ps.
+
+``scripts/cell_checks`` failed on one item and refused its bad cases:
+
+.. code-block:: text
+
+   top_hold_buffers=6137
+   top_hold_area_pct=10.13
+   flat_hold_area_pct=3.60
+   FAIL top_hold: hold buffers take 10.13% of the cell area, the limit is under 10%
+
+The slice's hold buffers take 2.19% of its cell area (772 buffers), and SLVT
+is 0% at every level. The final stage's 1,543 buffers make the difference to
+T23's 7.90%. A hold margin of 20 ps is needed only at the slice inputs, where
+the slice's 30 ps early budget lies 15 ps above what its view asks, and not on
+the spine's own paths, which sign-off times against the 8 ps uncertainty. The
+final stage now repairs hold to 10 ps, with an extra 10 ps of hold uncertainty
+on the slices' clock pins during the repair only. A timer session on T24's
+routed top showed the uncertainty on ``u_slice_*/clk`` lowering the hold slack
+of ``u_slice_1/entry_data[14]`` and ``u_slice_3/check_valid`` by exactly 10 ps
+and leaving a port buffer's flop unchanged, and the slack returning once it
+was unset.
+
+Release runs
+^^^^^^^^^^^^
+
+``signoff run --release`` ran in the clone at ``66fe3c0`` on the databases of
+this run, for both levels, each into a folder of its own. Both passed their
+release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS iopmp_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iopmp: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check is not applicable in the clone, since the locked limits do not
+stand beside it; ``signoff lock`` passes in the working checkout. The slice's
+draw left control mutants 90, 96, 103, 104 and 105 alive (15 of 20 caught,
+14 needed): ``result_valid`` and ``result_entry_valid`` stuck at 1, stage 0's
+check flag stuck at 1, stage 3's row enable on for every slot, and
+``result_valid`` reset to 1. They were not examined one by one in this run,
+and each still needs a test or a proof that no port shows it.
+
+The design is not signed off: the top's hold-buffer share is the one project
+check that failed. Release 1.0 waits for a clean run in which every check
+passes, so these release runs are not the release.
