@@ -22,8 +22,8 @@ The design is not signed off, and release 1.0 has not been made. The last
 clean `make signoff` (slice S9, top T24) built both levels from a fresh clone
 of `66fe3c0` to GDS in 4 hours 10 minutes
 ([runs/make_signoff.rst](runs/make_signoff.rst)). `signoff run` gave SIGNOFF
-PASS at both levels, and so did `signoff run --release` at the slice, in its
-own folder of the clone. The project's own checks passed, flat timing among
+PASS at both levels, and so did `signoff run --release` at both levels on the
+same databases, each in its own folder of the clone. The project's own checks passed, flat timing among
 them: the clock targets are met at SS and FF in both modes, with 77.2 ps of
 spread over both levels and 47.5 ps inside a slice at SS, and every slice
 port budget holds in all eight contexts.
