@@ -13,8 +13,8 @@ document.
 Each figure below names the recorded run that it comes from, in brackets or
 in a column of its own. S9 and T24 are the slice and the top of the last
 clean ``make signoff``, which gave SIGNOFF PASS at both levels and passed flat
-timing. S7 and T23 are those of the clean run before it, from which the
-hand-off views and the pin plan were built. T20 is an earlier routed top,
+timing. The hand-off views and the pin plan were built from them. S7 and T23
+are the slice and the top of the clean run before. T20 is an earlier routed top,
 before the RTL and clock changes that followed the freeze, and figures marked
 T20 have not yet been measured again. The runs are described in the run
 table. The block is not signed off, because the top's hold buffers take more
@@ -239,9 +239,9 @@ later than the spine's, as the flat ranges below show.
      - FF
      - Run
    * - mean at the spine's registers, timing view without a port driver
-     - 450.1 ps
-     - 265.4 ps
-     - T23, ``make handoff``
+     - 475.7 ps
+     - 280.3 ps
+     - T24, ``make handoff``
    * - spine's sinks, flat, with the SDC's BUFx2 on ``clk``
      - 497.4 to 541.6 ps
      - 288.5 to 327.2 ps
@@ -259,14 +259,15 @@ later than the spine's, as the flat ranges below show.
      - 21.3 ps
      - T24, flat timing
    * - slice's own mean from its ``clk`` pin, timing view
-     - 184.1 ps
-     - 112.8 ps
-     - S7, slice views
+     - 184.7 ps
+     - 113.2 ps
+     - S9, slice views
 
-The typical view gives 332.7 ps (T23, ``make handoff``). In T24 the latest
+The typical view gives 351.6 ps (T24, ``make handoff``). In T24 the latest
 sink at SS is a broadcast register of pair 0 at 541.6 ps, under the limit of
-595 ps, and the earliest is a slice's stage 2 SRAM clock pin. The clock slew at the registers is at most 39.0 ps in the spine (T20)
-and 42.5 ps in the slice (S4), at TT against a limit of 60 ps. Inside the
+595 ps, and the earliest is a slice's stage 2 SRAM clock pin. The clock slew
+at the clock pins is at most 36.8 ps in the top and 45.8 ps in the slice (T24,
+S9 sign-off), at TT against a limit of 60 ps. Inside the
 block the tree is timed with 28 ps of setup and 8 ps of hold uncertainty and
 5% on-chip variation, so jitter and chip-level variation at the ``clk`` pin
 must stay within those.
@@ -437,6 +438,6 @@ What is not signed off
   every path of the top to 20 ps of hold, and now repairs only the slice
   inputs to 20 ps and the rest to 10 ps. The next ``make signoff`` measures
   it.
-- The hand-off views, the pin plan and the figures marked T23 come from the
-  clean run before T24.
+- Figures marked T23 or T20 come from earlier runs and have not been
+  measured again.
 - The SRAM has no layout and only a typical timing view.

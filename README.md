@@ -73,15 +73,13 @@ scan shift simulation, the four-state start-up check, both levels' flows to
 GDS from a clean clone with SIGNOFF PASS at each level (S9, T24), the final
 stage's incremental route, flat timing with the clock targets met at both
 corners and the per-context port budget table (T24), the hand-off views
-(`make handoff`, all 33 built from T23 in an earlier clean clone), the
-integration notes and the pin plan.
+(`make handoff`, all 33 built from T24 in its clean clone), the integration
+notes and the pin plan (T24).
 
 Open, each in `signoff/pending` where a check stands behind it:
 
 - The top's hold-buffer share, 10.13% in T24 against under 10%. The fix is
   in the final stage and needs the next clean run.
-- The integration notes, the pin plan and the hand-off views are from T23,
-  and are brought to the clean run that signs off.
 - Release 1.0, which follows a clean run in which every check passes.
 
 ## Tools
