@@ -80,6 +80,9 @@ Open, each in `signoff/pending` where a check stands behind it:
 
 - The top's hold-buffer share, 10.13% in T24 against under 10%. The fix is
   in the final stage and needs the next clean run.
+- The slice's draw in S9 left five control mutants alive (15 of 20 caught,
+  14 needed), listed in [runs/make_signoff.rst](runs/make_signoff.rst). Each
+  still needs a test or a proof that no port shows it.
 - Release 1.0, which follows a clean run in which every check passes.
 
 ## Tools
