@@ -405,6 +405,17 @@ hold is not meaningful. Area is standard-cell area without macros.
      - 0 router markers; sign-off DRC, LVS and routing clean
      - 4,418.5
      - :doc:`make_signoff`
+   * - T24E
+     - top
+     - ``82b0970``
+     - final stage on a copy of T24's route, outside a clean run: no hold repair needed, route stopped on DRT-1231, not rerouted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`make_signoff`
    * - M1
      - both
      - ``e4d5e31``

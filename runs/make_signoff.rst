@@ -520,3 +520,27 @@ and each still needs a test or a proof that no port shows it.
 The design is not signed off: the top's hold-buffer share is the one project
 check that failed. Release 1.0 waits for a clean run in which every check
 passes, so these release runs are not the release.
+
+The final stage with the slice-input hold margin (T24E)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The final stage of ``82b0970`` ran as a trial on a copy of T24's routed
+database, outside a clean run. Its repair found no hold path under its
+margins and changed 38 cells for slew and setup:
+
+.. code-block:: text
+
+   [INFO RSZ-0033] No hold violations found.
+   [INFO FLW-0972] the repair added or changed 38 cells and removed 0
+   [INFO FLW-0974] 1231 nets to route after the repair, the rest keep their wires
+   [ERROR DRT-1231] Pin u_merge/g_slice\[1\].permits\[0\]$_DFF_P_/SE does not have access point
+
+The route that kept the untouched wires stopped after 38 minutes on a scan
+enable pin beside the repair, as in T22 and T24. The trial was run without
+make's rule, so the second route with every wire cleared was not run, and the
+trial has no routed result. ``scripts/cell_checks`` on T24's routed database
+before its final stage counts 4,594 hold buffers, 7.78% of the top's cell
+area (``--top-db 5_route.odb``). Since the new final stage adds no hold
+buffer there, the next clean run should stay near that share. The kept-wire
+route has now stopped on a scan pin in three of four final stages, and its
+cause is not yet found.
