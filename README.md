@@ -79,7 +79,12 @@ notes and the pin plan (T24).
 Open, each in `signoff/pending` where a check stands behind it:
 
 - The top's hold-buffer share, 10.13% in T24 against under 10%. The fix is
-  in the final stage and needs the next clean run.
+  in the final stage and needs the next clean run. T24's route held 7.78%
+  before its final stage, and the new final stage found nothing to repair
+  there in a trial (T24E).
+- The final stage's route that keeps untouched wires stopped on a scan pin
+  without access in T22, T24 and T24E, and make then routes every net again,
+  which adds about 50 minutes. The cause is not yet found.
 - The slice's draw in S9 left five control mutants alive (15 of 20 caught,
   14 needed), listed in [runs/make_signoff.rst](runs/make_signoff.rst). Each
   still needs a test or a proof that no port shows it.
