@@ -543,4 +543,7 @@ before its final stage counts 4,594 hold buffers, 7.78% of the top's cell
 area (``--top-db 5_route.odb``). Since the new final stage adds no hold
 buffer there, the next clean run should stay near that share. The kept-wire
 route has now stopped on a scan pin in three of four final stages, and its
-cause is not yet found.
+cause is not yet found. One lead, not yet tested, is that the clearing of the
+neighbours' nets also clears the scan enable net whenever a flop stands
+beside a changed cell, and so sends the router over every scan enable pin of
+the top.
