@@ -543,7 +543,10 @@ before its final stage counts 4,594 hold buffers, 7.78% of the top's cell
 area (``--top-db 5_route.odb``). Since the new final stage adds no hold
 buffer there, the next clean run should stay near that share. The kept-wire
 route has now stopped on a scan pin in three of four final stages, and its
-cause is not yet found. One lead, not yet tested, is that the clearing of the
-neighbours' nets also clears the scan enable net whenever a flop stands
-beside a changed cell, and so sends the router over every scan enable pin of
-the top.
+cause is not yet found. A repeat of T24E's repair, stopped before routing,
+printed the failing pin's place: the flop stands 28 um from the nearest
+changed cell, it is no neighbour of one, and its scan enable net (44 pins)
+kept its wire. Widening the clearing around the changed cells would
+therefore not have reached it. The router must have torn up that kept net
+while it mended violations nearby, and then found no access point on the
+pin.
