@@ -71,3 +71,20 @@ prove merge iopmp_merge_miter "smtbmc z3" 2 "" \
 top_sources=$(python3 -c "import json, sys; print(' '.join(sys.argv[1] + '/' + name for name in json.load(open(sys.argv[1] + '/designs/iopmp.json'))['files']))" "$root")
 prove spine iopmp_spine_check "abc pdr" 20 "cutpoint w:dut.request_toggle w:dut.request_write w:dut.request_addr w:dut.request_data;" \
   $top_sources "$formal/fakeram7_64x256.sv" "$formal/asap7_icg_cell.sv" "$formal/iopmp_spine_check.sv"
+
+# mutant copy of the slice with stage 3's sram also read on idle slots
+mutant96=$out/slice_mutant96
+rm -rf "$mutant96"
+mkdir -p "$mutant96"
+cp "$rtl/iopmp_slice.sv" "$rtl/iopmp_stage.sv" "$mutant96/"
+patch -s -d "$mutant96" -p1 < "$formal/slice_mutant96.patch"
+
+slice96_sources="$rtl/iopmp_pkg.sv $rtl/iopmp_clock_gate.sv $rtl/iopmp_sram.sv $rtl/iopmp_lane.sv $rtl/iopmp_slot.sv
+  $rtl/iopmp_stage.sv $rtl/iopmp_slice.sv $mutant96/iopmp_stage.sv $mutant96/iopmp_slice.sv
+  $formal/fakeram7_64x256.sv $formal/asap7_icg_cell.sv"
+
+# slice against mutant 96, in the same three layers
+# z3 took 10 to 12 minutes on the results layer, where pdr takes one
+prove slice96_control iopmp_slice_miter96 "smtbmc z3" 3 "" -G PROVE=1 $slice96_sources "$formal/iopmp_slice_miter96.sv"
+prove slice96_entries iopmp_slice_miter96 "smtbmc z3" 3 "" -G PROVE=2 $slice96_sources "$formal/iopmp_slice_miter96.sv"
+prove slice96_results iopmp_slice_miter96 "abc pdr" 3 "" -G PROVE=3 $slice96_sources "$formal/iopmp_slice_miter96.sv"
