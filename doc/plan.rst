@@ -189,6 +189,15 @@ slice ``k`` from the tail of slice ``k - 1`` (slice 0 uses base 0):
 ``overlap = F < top and not L < base`` and ``cover = not F < base and
 L < top``.
 
+A slot taken by the slice input register at an edge gives its result at the
+slice output register ``STAGES + 1`` edges later. ``result_valid`` is 1 for
+one cycle for each check slot, and ``result_entry_valid`` for each
+``OP_READ`` slot, and both are 0 otherwise. The result bus and
+``result_entry`` are undefined while their valid bit is 0. A slot presented
+while ``reset`` is asserted is dropped, and the outputs' valid bits are 0
+from the first edge of reset until the first slot taken after it comes out.
+A reset leaves the SRAM rows as they are, and the spine's walk rewrites them.
+
 Units
 -----
 

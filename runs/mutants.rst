@@ -185,3 +185,245 @@ project's own checks. It passed again, in 2 minutes, on the RTL of ``ae91811``, 
 broadcasts faulted checks to the slices too. The sign-off draw of that RTL's
 predecessor ``14966e7`` numbers the same mutant 110. The sign-off command's draw still lists 109 as a survivor, because its
 own check does not replace it.
+
+Slice port bench
+----------------
+
+At ``e027cb8`` the slice's draw caught 30 of 30 mutants over all modules and
+15 of 20 in control logic. Four of the five control survivors changed only
+``result_valid`` or ``result_entry_valid``, which the top leaves open:
+
+- 90, ``result_entry_valid`` stuck at 1
+- 103, ``result_valid`` stuck at 1
+- 104, stage 0's check flag (``g_stage[0].u_stage.u_slot.out_check``) stuck at 1
+- 105, ``result_valid`` reset to 1
+
+The slice is handed to chip integration as a hard macro, so its ports have a
+testbench of their own, ``tb/iopmp_slice_tb.sv``, listed in
+``signoff/iopmp_slice.toml`` as an extra bench. The sign-off command counts it
+for coverage and mutants only. It drives the slice through its own input
+registers, as the broadcast registers do, with the slots that the spine
+issues: a fill of every row after each reset, read and write pairs as the
+sequencer issues them (with the second pair that flips ``nonempty`` of the
+next entry), probes, checks in consecutive cycles, and parity errors set
+through the upset package while no slot is in flight. Slots driven while reset
+is asserted must be dropped. The bench keeps its own copy of the stored rows.
+After every edge it compares ``result_valid`` and ``result_entry_valid``
+against the slots due, also while reset is asserted. It compares the result
+bus of every check and ``result_entry`` of every read slot whose row is known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Edges
+     - Result buses compared
+     - Entries compared
+     - Resets
+     - Time
+   * - ``+test=directed``
+     - 7,362
+     - 5,440
+     - 661
+     - 1
+     - 0.03 s
+   * - ``+test=random +seed=1``
+     - 30,496
+     - 11,027
+     - 8,296
+     - 1
+     - 0.13 s
+   * - ``+test=random +seed=2``
+     - 30,150
+     - 10,758
+     - 8,359
+     - 1
+     - 0.14 s
+   * - ``+test=reset +seed=3``
+     - 3,727
+     - 811
+     - 494
+     - 12
+     - 0.02 s
+
+The directed run puts each of the 16 positions through NA4, NAPOT of several
+sizes and of the whole space, TOR on an entry of every mode and with
+``nonempty`` at 0, OFF and locked entries, and checks both ends of each range
+in both directions. It also resolves the lowest overlapping entry across all
+16 positions, issues pairs back to back on one row with a check and probes
+right behind them, and sets and clears a parity error in every position. The
+reset run asserts reset 12 times for 65 to 80 cycles. Half of them fall on a
+random edge of the traffic, where they can cut an entry write between its read
+and write slots, and the others are followed by a fill, a check, a probe or an
+idle slot in the first cycle after reset.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 289 s
+           note: survivor 96 (control): rtl/iopmp_stage.sv:75: 'slot_op == OP_READ' stuck at 1, in the logic of g_stage[3].u_stage.row_enable
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Top-level bench alone
+     - With the slice bench
+   * - all modules
+     - 30 of 30
+     - 30 of 30
+   * - control logic
+     - 15 of 20
+     - 19 of 20
+
+Mutants 90, 103 and 105 fail every run at the first edge, while reset is
+asserted. Mutant 104 fails every run in the fourth cycle after the first reset
+ends, with no check due. Survivor 96 enables stage 3's SRAM for a read on an
+idle slot whose index names stage 3. The extra read changes only the SRAM's
+output, which every slot that uses it has loaded by a read of its own, so no
+port is expected to show it, and the bench has no test for it.
+
+The bench was seen to fail on these bad inputs, each made in a copy outside
+the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - expected latency one edge late
+     - every run, ``result_valid is 1, expected 0``
+   * - mutants 90, 103, 104 and 105 written into a copy of ``rtl/``
+     - every run, on ``result_entry_valid`` or ``result_valid``
+   * - stage 0's check flag reset to 1 (survivor 109 of the top's draw)
+     - every run, ``result_valid is 1, expected 0`` in the fourth cycle after reset
+   * - lane overlap not masked by a parity error
+     - every run, on ``result_carry`` or ``result_lanes``
+   * - lanes resolved highest first in the carry
+     - every run, on ``result_carry``
+
+The first versions drove the slice inputs straight from the bench. Inputs
+changed on the falling edge reached the input register's clock gates a cycle
+late, and with inputs changed after the rising edge Verilator left some nets
+of the mutant runs' flattened slice unevaluated. The bench's input registers
+avoid both.
+
+Where the interface document leaves a bit open, the bench does not compare
+it: the result bus and ``result_entry`` while their valid is 0, ``cover`` and
+``permit`` of the carry when no entry overlaps, ``cover``, ``permit`` and
+``tor`` of an entry with a parity error, ``overlap`` and ``cover`` of a TOR head
+with ``nonempty`` at 1, ``cover`` of an OFF head, and every ``overlap`` and
+``cover`` of a check with ``F`` above ``L``. A TOR entry whose ``nonempty`` is 1
+while the entry before it has an equal or higher ``addr`` reports an overlap,
+where the interface document's range is empty. The sequencer never stores
+that state, and the bench avoids it too: it sets one parity error at most in
+an entry and issues no check between the two pairs of one entry write.
+
+Proof of survivor 96
+--------------------
+
+Control mutant 96 of the slice draw sets the term ``slot_op == OP_READ`` of
+``row_enable`` to 1 in ``g_stage[3]`` (``iopmp_stage.sv`` line 75). Stage 3's
+SRAM is then also read on an idle slot whose held ``slot_index`` names
+stage 3. The data of such a read is used by nothing. The stage results load
+only under the check flag, a probe takes the row only for an OP_READ slot, and
+the write slot of a read-modify-write pair follows its read slot directly.
+
+``formal/slice_mutant96.patch`` makes the mutant copy, with the term written
+as ``(INDEX == 3 || slot_op == OP_READ) && slot_target``, and
+``formal/iopmp_slice_miter96.sv`` compares it with the design in three layers,
+as for survivor 109. ``formal/prove.sh OUT`` runs these parts after the
+existing ones. Each is a property of the RTL at ``62a823a``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Claim
+     - Engine
+     - Result
+     - Time
+   * - slice (``iopmp_slice_miter96``), control layer
+     - every slot register, ``result_valid``, ``result_entry_valid`` and
+       ``scan_out`` agree in every cycle, a check slot has no entry operation,
+       and a write slot has its read slot one position ahead
+     - smtbmc z3, induction depth 3
+     - PASS
+     - 6 s
+   * - slice, entry layer
+     - SRAM writes (enable, row, data) agree, the read data that a check or
+       probe uses agrees, and slot entries and ``result_entry`` agree in every
+       cycle
+     - smtbmc z3, induction depth 3
+     - PASS
+     - 53 s
+   * - slice, result layer
+     - every stage result register agrees in every cycle, so the result bus
+       agrees whether ``result_valid`` is 1 or not
+     - abc pdr
+     - PASS
+     - 65 s
+
+.. code-block:: text
+
+   SBY  0:25:02 [.../slice96_control/slice96_control] DONE (PASS, rc=0)
+   SBY  0:25:59 [.../slice96_entries/slice96_entries] DONE (PASS, rc=0)
+   SBY  0:27:08 [.../slice96_results/slice96_results] DONE (PASS, rc=0)
+
+Every slice output therefore agrees with the design's in every cycle, so the
+rest of the top sees no difference, and no merge part is needed. The whole of
+``formal/prove.sh`` now takes 4 min 23 s on two threads. z3's induction also
+proves the result layer, but it took 12 min at depth 3 and 10 min at depth 1,
+so pdr is used there.
+
+The slice part assumes the same spine rules as the 109 part: no slot while the
+slice reset is asserted, no entry operation in a check slot, and every entry
+write slot one cycle after a read slot of the same index. The spine part of
+``formal/prove.sh`` already proves these on the whole top. Further assumptions
+are as follows:
+
+- ``scan_en`` is 0. With the clock gates open in scan shift, stage 3's result
+  registers would take the idle read's data.
+- Both copies power up in one state, every slot, stage result, output
+  register, SRAM output and SRAM row included, and start in reset. The
+  sign-off command's own proofs start from zeros, which meets this.
+- The SRAM model returns any value to the mutant's idle read, which is
+  stricter than the macro, whose read returns the row that it holds.
+
+The power-up case left open for survivor 109 is open here too. Until the main
+reset reaches the slice, the spine rules are not proved, and a write slot left
+from power-up without its read could merge the mutant's idle read into a row.
+The reset walk rewrites every row with fill slots, which use no read data, but
+the walk is not part of the proof.
+
+Each check was seen to fail on a bad input, made in a copy in the build
+folder. All runs used depth 12, except the pdr run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - a claim that stage 3's SRAM enable agrees (control layer, mutant
+       unchanged)
+     - counterexample at step 0, an idle slot naming stage 3 enables the
+       mutant's SRAM alone
+   * - the 109 mutant in place of 96 (control layer)
+     - counterexample at step 1, stage 0's check flag
+   * - the mutant copy also taking a probe entry on an idle slot naming stage 3
+       (entry layer)
+     - counterexample at step 1, ``result_entry``
+   * - the mutant copy also loading stage 3's results on an idle slot naming
+       stage 3 (result layer, pdr)
+     - counterexample at step 1, stage 3's head while ``result_valid`` is 0
+   * - the write-follows-read assumption and its pipeline claim removed, with
+       the mutant and with a copy reading on idle slots of stage 2 instead
+       (entry layer)
+     - counterexample at step 2, stage 0's write data
+
+In the last case the write merges a row that the SRAM model left free after a
+write at power-up, not the idle read's data. With the assumptions unchanged,
+a cover run reached (at step 7) a stage 3 write pair and a probe result after
+an idle read of the mutant that followed the reset, so the assumptions do not
+exclude that case. No test was added to the bench, because no legal stimulus
+shows the mutant. The sign-off draw still lists 96 as a survivor, because its
+own check does not replace it.

@@ -18,6 +18,12 @@ sdc = ["constraints/iopmp_slice.sdc"]
 name = "shift"
 sdc = ["constraints/iopmp_slice.sdc"]
 
+# the slice's own ports, with result_valid and result_entry_valid that the top leaves open
+[[extra_bench]]
+top = "iopmp_slice_tb"
+files = ["tb/iopmp_upset_pkg.sv", "tb/iopmp_slice_tb.sv"]
+plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=reset +seed=3"]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/iopmp_upset_pkg.sv", "model/fakeram7_64x256.sv"]
