@@ -67,8 +67,8 @@ testbench run (``+test=...``) or the flow run that covers the finding.
        beside the table and range unit. The next cycle carries the haul to
        the slice input registers.
      - runs T9 and T10: placed top timing, 459 ps to pair 3's slice inputs
-       against the 600 ps budget; run T24's flat timing, +103.7 ps of setup
-       into the slices at SS, with the latest input at 610.0 ps against the
+       against the 600 ps budget; run T25's flat timing, +103.3 ps of setup
+       into the slices at SS, with the latest input at 613.5 ps against the
        630 ps budget
    * - R6
      - Entry 15 holds 0x2000 and entry 16 is TOR at 0x2000 (empty). A 32-byte

@@ -11,15 +11,11 @@ asynchronous to it. What is seen at the ports is specified in the interface
 document.
 
 Each figure below names the recorded run that it comes from, in brackets or
-in a column of its own. S9 and T24 are the slice and the top of the last
-clean ``make signoff``, which gave SIGNOFF PASS at both levels and passed flat
-timing. The hand-off views and the pin plan were built from them. S7 and T23
-are the slice and the top of the clean run before. T20 is an earlier routed top,
-before the RTL and clock changes that followed the freeze, and figures marked
-T20 have not yet been measured again. The runs are described in the run
-table. The block is not signed off, because the top's hold buffers take more
-than their share of its cell area, and the open items are listed under `What
-is not signed off`_.
+in a column of its own. S10 and T25 are the slice and the top of release
+1.0, the clean ``make signoff`` of commit ``62a823a``, which gave SIGNOFF PASS
+at both levels and passed every check of the project's own. The hand-off
+views and the pin plan were built from them. The runs are described in the run
+table. Figures that rest on estimates are listed under `Estimates`_.
 
 Hand-off views
 --------------
@@ -149,8 +145,8 @@ loaded with 10 fF. In the ``shift`` mode ``clk`` runs at 10 ns.
 
 The main scan ports carry no data in the ``func`` mode, and their wires to
 the far slices take most of a cycle, so they keep only a tenth of the period
-outside. Flat timing of T23 meets every output budget, with the least setup
-slack +229.9 ps at ``req0_ready`` (SS) and the least hold slack +24.2 ps at
+outside. Flat timing of T25 meets every output budget, with the least setup
+slack +201.5 ps at ``req0_ready`` (SS) and the least hold slack +49.0 ps at
 ``rsp1_tag[4]`` (FF).
 
 Slice ports
@@ -187,36 +183,36 @@ because the merge registers of pairs 0 and 1 are clocked after the slices.
      - 6,000 ps max, -32 ps min
 
 The paths between the spine and the slices meet timing in all eight contexts
-in the flat timing of T24, which reads every slice's netlist and extraction in
+in the flat timing of T25, which reads every slice's netlist and extraction in
 place:
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Paths between spine and slices, flat (T24)
+   * - Paths between spine and slices, flat (T25)
      - SS
      - FF
    * - setup into the slices
-     - +103.7 ps
-     - +374.3 ps
+     - +103.3 ps
+     - +374.2 ps
    * - hold into the slices
-     - +124.4 ps
-     - +22.5 ps
+     - +124.5 ps
+     - +24.1 ps
    * - setup out of the slices
-     - +39.1 ps
-     - +307.7 ps
+     - +62.1 ps
+     - +326.8 ps
    * - hold out of the slices
-     - +28.1 ps
-     - +40.2 ps
+     - +28.0 ps
+     - +41.9 ps
 
 The flat timing script writes the budget that each of the eight contexts
 uses, per slice and port group, to ``build/signoff-own/flat/port_budgets.txt``.
-In T24 every budget holds in every context. The tightest are
-``result_entry[61]`` of ``u_slice_7``, needed by 163.2 ps against the slice's
-160 ps, ``entry_data[45]`` of ``u_slice_6``, which arrives at 610.0 ps against
+In T25 every budget holds in every context. The tightest are
+``result_entry[58]`` of ``u_slice_6``, needed by 174.7 ps against the slice's
+160 ps, ``entry_data[45]`` of ``u_slice_6``, which arrives at 613.5 ps against
 630 ps at SS, and ``check_domain[3]`` of ``u_slice_1``, which changes at
-40.8 ps at FF against the slice's early budget of 30 ps.
+42.2 ps at FF against the slice's early budget of 30 ps.
 
 Clocks
 ------
@@ -239,43 +235,43 @@ later than the spine's, as the flat ranges below show.
      - FF
      - Run
    * - mean at the spine's registers, timing view without a port driver
-     - 475.7 ps
-     - 280.3 ps
-     - T24, ``make handoff``
+     - 476.4 ps
+     - 280.7 ps
+     - T25, ``make handoff``
    * - spine's sinks, flat, with the SDC's BUFx2 on ``clk``
-     - 497.4 to 541.6 ps
-     - 288.5 to 327.2 ps
-     - T24, flat timing
+     - 497.8 to 543.3 ps
+     - 288.7 to 329.4 ps
+     - T25, flat timing
    * - slices' flops and SRAM clock pins, flat, with the BUFx2
-     - 464.4 to 523.3 ps
-     - 316.9 to 346.4 ps
-     - T24, flat timing
+     - 464.3 to 523.2 ps
+     - 316.8 to 346.3 ps
+     - T25, flat timing
    * - spread over every sink (limit 100 ps)
-     - 77.2 ps
-     - 57.9 ps
-     - T24, flat timing
+     - 79.0 ps
+     - 57.6 ps
+     - T25, flat timing
    * - spread inside one slice (limit 80 ps)
      - 47.5 ps
      - 21.3 ps
-     - T24, flat timing
+     - T25, flat timing
    * - slice's own mean from its ``clk`` pin, timing view
      - 184.7 ps
      - 113.2 ps
-     - S9, slice views
+     - S10, slice views
 
-The typical view gives 351.6 ps (T24, ``make handoff``). In T24 the latest
-sink at SS is a broadcast register of pair 0 at 541.6 ps, under the limit of
-595 ps, and the earliest is a slice's stage 2 SRAM clock pin. The clock slew
-at the clock pins is at most 36.8 ps in the top and 45.8 ps in the slice (T24,
-S9 sign-off), at TT against a limit of 60 ps. Inside the
+The typical view gives 352.1 ps (T25, ``make handoff``). In T25 the latest
+sink at SS is a register of the source table at 543.3 ps, under the limit
+of 595 ps, and the earliest is a slice's stage 2 SRAM clock pin. The clock
+slew at the clock pins is at most 36.0 ps in the top and 45.8 ps in the slice
+(T25, S10 sign-off), at TT against a limit of 60 ps. Inside the
 block the tree is timed with 28 ps of setup and 8 ps of hold uncertainty and
 5% on-chip variation, so jitter and chip-level variation at the ``clk`` pin
 must stay within those.
 
 ``ring_clk`` runs at 100 MHz from its own pin, asynchronous to ``clk``, and
 clocks the ring side of the spine, whose flops form scan chain 1. Its sinks are reached 122.4 to
-133.1 ps after the pin at SS and 65.8 to 76.6 ps at FF (T24, flat timing),
-and its mean at the registers is 114.6 ps at SS and 67.1 ps at FF (T20,
+132.3 ps after the pin at SS and 65.6 to 76.2 ps at FF (T25, flat timing),
+and its mean at the registers is 116.7 ps at SS and 66.0 ps at FF (T25,
 sign-off). The crossings between the two clocks are toggle handshakes behind
 two-flop synchronizers, bounded to one main period of wire.
 
@@ -297,17 +293,17 @@ so glitch power is left out.
      - Value
      - Run
    * - whole block, estimate
-     - 226.5 mW
-     - T20
+     - 232.7 mW
+     - T25
    * - eight slices, each at its own run's figure, estimate
-     - 218.5 mW (27.31 mW a slice)
-     - T20, S4
+     - 225.1 mW (28.13 mW a slice)
+     - T25, S10
    * - four SRAMs of one slice, estimate
-     - 24.24 mW
-     - T20, slice sign-off
-   * - spine cells, of which 3.14 mW in the clock network
-     - 8.05 mW
-     - T20
+     - 24.29 mW
+     - S10
+   * - spine cells, of which 3.45 mW in the clock network
+     - 7.62 mW
+     - T25
 
 The supply enters on the M9 straps, 17 for ``VDD`` and 17 for ``VSS``, each
 1.6 um wide, at a 21.6 um pitch over the whole height of the block. The chip
@@ -325,17 +321,17 @@ pins. The static IR limit of 3% per rail is shared as 2.0% at the top and
      - Share
      - Run
    * - top, ``VSS`` (worst at ``u_slice_4``), estimate
-     - 1.463%, 10.2 mV
+     - 1.51%, 10.55 mV
      - 2.0%
-     - T20
+     - T25
    * - top, ``VDD`` (worst at ``u_slice_2``), estimate
-     - 1.450%, 10.1 mV
+     - 1.49%, 10.45 mV
      - 2.0%
-     - T20
+     - T25
    * - slice, estimate
-     - 0.32%, 2.26 mV
+     - 0.29%, 2.00 mV
      - 1.0%
-     - S4, T20 slice sign-off
+     - S10
 
 Resets
 ------
@@ -363,7 +359,7 @@ the logic behind it is in reset.
 After ``rst_n`` rises, the block clears every entry of every domain before it
 accepts a request, and every ``reqN_ready`` stays 0 until then. The interface
 document bounds this walk at 100 cycles of ``clk``. In every testbench run of
-T20's sign-off, 12 runs with up to 11 main resets each, the first
+T25's sign-off, 12 runs with up to 11 main resets each, the first
 ``reqN_ready`` of 1 came 69 cycles of ``clk`` after ``rst_n`` rose. A ring
 access other than to ``STATUS`` during the walk is answered with an error.
 After ``ring_rst_n`` rises, ``ring_in_valid`` is ignored at the first two
@@ -375,8 +371,8 @@ Scan
 
 The block has ten chains of ASAP7 ``SDFH`` scan flops. An ``SDFH`` flop
 shifts its inverted input, so a chain of an odd length inverts.
-Synchronizer flops are in no chain. Chain lengths are those of T20's
-stitched databases, and the shift times are at 100 MHz.
+Synchronizer flops are in no chain. Chain lengths are those of T25's
+routed databases, and the shift times are at 100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -393,9 +389,9 @@ stitched databases, and the shift times are at 100 MHz.
      - ``scan_in[0]``, ``scan_out[0]``
      - spine
      - ``clk``
-     - 3,884
-     - no
-     - 38.84 us
+     - 4,043
+     - yes
+     - 40.43 us
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - spine
@@ -415,7 +411,7 @@ stitched databases, and the shift times are at 100 MHz.
 it may arrive up to 5,000 ps after the clock edge. In the ``func`` mode it
 must be held at 0. Its setup is timed only at the shift period, so it must
 change only while ``clk`` runs at 100 MHz or is stopped. It also drives the
-test enable of every clock gate. The scan shift simulation of T20 shifted a pattern
+test enable of every clock gate. The scan shift simulation of T25 shifted a pattern
 through all ten chains of the routed top and slices with no bit wrong.
 
 Estimates
@@ -430,14 +426,7 @@ the slice boundary are estimates as well. Flat timing reads the slices'
 netlists and extraction in place of the abstract, but its SRAM paths rest on
 the typical view too.
 
-What is not signed off
-----------------------
+Open items
+----------
 
-- The top's hold buffers take 10.13% of its cell area in T24, against the
-  limit of under 10% (3.60% over the flat block). The final stage repaired
-  every path of the top to 20 ps of hold, and now repairs only the slice
-  inputs to 20 ps and the rest to 10 ps. The next ``make signoff`` measures
-  it.
-- Figures marked T23 or T20 come from earlier runs and have not been
-  measured again.
 - The SRAM has no layout and only a typical timing view.

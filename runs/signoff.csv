@@ -2,20 +2,20 @@ name,figure,value
 iopmp,bench_idle_latency_cycles,11
 iopmp,bench_stages,4
 iopmp,bench_throughput_pct,100
-iopmp,cell_area_um2,4418.47
+iopmp,cell_area_um2,4305.98
 iopmp,core_area_um2,188901
 iopmp,die_area_um2,190814
 iopmp,excepted_endpoints,568
 iopmp,exceptions,7
-iopmp,hold_slack_ns,0.017696
+iopmp,hold_slack_ns,0.010206
 iopmp,idle_latency_over_stages,7
 iopmp,max_delays_ns,0.937
 iopmp,period_ns,0.937
-iopmp,power_mw,232.715
-iopmp,setup_slack_ns,0.021423
+iopmp,power_mw,232.677
+iopmp,setup_slack_ns,0.033763
 iopmp,synth_cells,17435
 iopmp,timed_endpoints,20326
-iopmp,wire_length_um,603638
+iopmp,wire_length_um,602954
 iopmp_slice,bench_idle_latency_cycles,11
 iopmp_slice,bench_stages,4
 iopmp_slice,bench_throughput_pct,100
