@@ -416,6 +416,28 @@ hold is not meaningful. Area is standard-cell area without macros.
      - 
      - 
      - :doc:`make_signoff`
+   * - S10
+     - slice
+     - ``62a823a``
+     - release 1.0: ``make signoff`` from a clean clone, GDS, SIGNOFF PASS, release bars pass
+     - +13.2
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 2,564.2
+     - :doc:`make_signoff`
+   * - T25
+     - top
+     - ``62a823a``
+     - release 1.0: ``make signoff`` from a clean clone, GDS, SIGNOFF PASS, release bars pass; every own check passes, hold buffers 7.78% of cell area
+     - +33.8 (+33.8 flat)
+     - 0
+     - +10.2 (FF; +7.8 flat)
+     - 0
+     - 0 router markers; sign-off DRC, LVS and routing clean
+     - 4,306.0
+     - :doc:`make_signoff`
    * - M1
      - both
      - ``e4d5e31``

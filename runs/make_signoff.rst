@@ -550,3 +550,201 @@ kept its wire. Widening the clearing around the changed cells would
 therefore not have reached it. The router must have torn up that kept net
 while it mended violations nearby, and then found no access point on the
 pin.
+
+Sixth make signoff run (S10, T25) and release 1.0
+-------------------------------------------------
+
+``RECORD=1 make signoff`` ran on a clean clone at ``62a823a`` with an empty
+build folder and an empty home. One change to the layout since T24 entered
+it: the top's final stage repairs hold to 10 ps, with 10 ps of extra hold
+uncertainty on the slices' clock pins during the repair only. The run took
+4 hours and 33 minutes at 8 threads: the slice to GDS in 28 minutes,
+the top to GDS in 3 hours, the top's sign-off in 43 minutes and the own
+checks in 16.
+
+Slice
+^^^^^
+
+The slice's flow is unchanged since S9, and S10 repeated it exactly: 729 hold
+buffers at the tree step, 43 at global routing, 0 router markers, and the
+same sign-off figures.
+
+.. code-block:: text
+
+   SIGNOFF PASS iopmp_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   figures: ... synth_cells=22424 die_area_um2=16689 core_area_um2=16124 cell_area_um2=2564.2 ...
+     power_mw=28.132 period_ns=0.937 setup_slack_ns=0.013194 hold_slack_ns=0.007757
+
+Top
+^^^
+
+Up to its final stage the top repeated T24: 4,413 hold buffers at the tree
+step, 181 at global routing, and 0 router markers. The final stage started
+from +19.1 ps of setup and +10.3 ps of hold, found no hold path under its
+margins, and changed 38 cells for slew and for its setup margin:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 35 slew violations.
+   [INFO RSZ-0038] Inserted 9 buffers in 14 nets.
+   [INFO RSZ-0051] Resized 8 instances: 0 up, 0 up match, 0 down, 8 VT
+   [INFO RSZ-0033] No hold violations found.
+   [INFO FLW-0972] the repair added or changed 38 cells and removed 0
+   [INFO FLW-0974] 1231 nets to route after the repair, the rest keep their wires
+   [ERROR DRT-1231] Pin u_merge/g_slice\[1\].permits\[0\]$_DFF_P_/SE does not have access point
+   [ERROR FLW-0976] the router stopped on a pin without an access point beside the repair, so the stage runs again with ECO_ROUTE_ALL=1
+   [INFO FLW-0977] wires of 28472 nets cleared, every net is routed again from its guides
+
+The route that kept the untouched wires stopped after 27 minutes on the same
+scan enable pin as in T24E, and make routed every net again, which ended with
+0 markers in 59 minutes. The top passed sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS iopmp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   figures: ... synth_cells=17435 die_area_um2=1.9081e+05 core_area_um2=1.889e+05 cell_area_um2=4306
+     wire_length_um=6.0295e+05 power_mw=232.68 period_ns=0.937 setup_slack_ns=0.033763 hold_slack_ns=0.010206
+
+The worst setup path runs from ``u_arbiter/issue_slot_source[0]`` to the
+enable of a source table row's clock gate (+33.8 ps), and the worst hold path
+along the source table's scan chain (+10.2 ps at FF). IR drop is 1.51%
+against the top's 2.0%, clock slew 36.0 ps, mutants 27 of 30 and 19 of 20,
+line and branch coverage 99.5% and 99.4%. DRC, LVS, routing, equivalence,
+gate-level simulation and the levels check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T24
+     - T25
+   * - setup, SS
+     - +21.4 ps
+     - +33.8 ps
+   * - hold, FF
+     - +17.7 ps
+     - +10.2 ps
+   * - cell area
+     - 4,418.5 um2
+     - 4,306.0 um2
+   * - placed cells
+     - 29,370
+     - 27,827
+   * - hold buffers, share of cell area
+     - 6,137, 10.13%
+     - 4,594, 7.78%
+   * - power at the workload
+     - 232.71 mW
+     - 232.68 mW
+
+The final stage's setup repair took the top from +19.1 to +33.8 ps by
+changing the threshold voltage of eight cells on the probe path into
+``u_merge/probe_data``, which had set T24's worst path.
+
+Own checks
+^^^^^^^^^^
+
+Every chain of both levels shifted its pattern and the cut chain was refused.
+``scripts/xcheck`` passed and refused its bad case, ``make formal`` passed,
+``scripts/cell_checks`` passed and refused its bad cases, and
+``scripts/flat_timing`` passed with 0 misses and refused its bad case:
+
+.. code-block:: text
+
+   top_hold_buffers=4594
+   top_hold_area_pct=7.78
+   flat_hold_area_pct=3.16
+   cell checks passed
+   flat_timing: PASS, 0 misses
+   flat_timing: bad case refused, on the clock of u_slice_2, on the setup into u_slice_7 and on its check_valid budget
+   make signoff: every level and every own check passed
+
+Flat timing across both levels, extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - T24
+     - T25
+   * - setup, func SS
+     - 0 ps
+     - +33.8 ps
+     - +33.8 ps
+   * - hold, FF
+     - 0 ps
+     - +7.8 ps
+     - +7.8 ps
+   * - largest insertion delay, SS
+     - 595 ps
+     - 541.6 ps
+     - 543.3 ps
+   * - spread over both levels, SS and FF
+     - 100 ps
+     - 77.2 and 57.9 ps
+     - 79.0 and 57.6 ps
+   * - spread across the slices, SS
+     - 100 ps
+     - 58.9 ps
+     - 58.9 ps
+   * - spread inside a slice, SS and FF
+     - 80 ps
+     - 47.5 and 21.3 ps
+     - 47.5 and 21.3 ps
+   * - slice input budgets, latest at SS and earliest at FF
+     - margin of 0 ps
+     - +20.0 and +10.8 ps
+     - +16.5 and +12.2 ps
+   * - slice output budgets, SS and FF
+     - margin of 0 ps
+     - +3.2 and +21.6 ps
+     - +14.7 and +21.5 ps
+
+The worst flat hold path, +7.8 ps at FF, ends at an SRAM address pin inside
+``u_slice_1`` and is the slice's own. The largest insertion delay stands
+8.3 ps above the aim of 535 ps and 51.7 ps under the limit.
+
+The kept-wire route's log shows where it stops. Its pin access step covered
+399 unique instances, as the first route's did, and the first two passes of
+search and repair left 2,501 and then 967 markers, mostly M1 and M2 spacing.
+The stop came 37 seconds into the third pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 967.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 10% with 967 violations.
+   [ERROR DRT-1231] Pin u_merge/g_slice\[1\].permits\[0\]$_DFF_P_/SE does not have access point
+
+A read of T25's routed database before the final stage found a preferred
+access point on every one of its 84,702 signal pins, the failing one
+included. This suggests that the router loses the access point of a pin on a
+kept net when a later pass tears that net up. It was read from the log and
+the database only, and no route was run to test it, so the cause is still
+open.
+
+Release runs and hand-off
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run --release`` ran in the clone at ``62a823a`` on the databases of
+this run, for both levels, each into a folder of its own, and both passed
+their release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS iopmp_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iopmp: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check is not applicable in the clone, since the locked limits do not
+stand beside it; ``signoff lock`` passes in the working checkout. ``make
+handoff`` then built all 34 files of its list from this run in 6 minutes: 15
+views of each level, the three flat timing files and the pin plan. The top's
+timing views put the mean insertion delay at the spine's registers at
+476.4 ps (slow), 280.7 ps (fast) and 352.1 ps (typical), against 475.7, 280.3
+and 351.6 ps in T24. The pin plan is unchanged from T24's.
+
+Every check of this run passed, so ``62a823a`` is release 1.0. The open
+items that remain are not sign-off items: the kept-wire route's stop, which
+costs an hour of run time, and the slice's draw at release, which counts only
+the top-level testbench.

@@ -10,7 +10,7 @@ logic is the spine, and eight mirrored instances of the hardened slice
 
 ![Routed top: eight slices with their cells (blue) and SRAMs (amber), the spine's and south block's cells (green) and the clock trunk (red)](runs/iopmp_layout.png)
 
-The picture is the routed top of run T24 in [runs](runs/index.rst), drawn by
+The picture is the routed top of run T25 in [runs](runs/index.rst), drawn by
 `make picture`'s script from the final databases of both levels: slices with
 their cells (blue) and four SRAMs each (amber), the spine's repeaters and the
 south block's cells (green), and the clock trunk up the spine's axis with its
@@ -18,46 +18,42 @@ four pair taps (red).
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The last
-clean `make signoff` (slice S9, top T24) built both levels from a fresh clone
-of `66fe3c0` to GDS in 4 hours 10 minutes
+Release 1.0 is commit `62a823a`. A clean `RECORD=1 make signoff` of that
+commit (slice S10, top T25) built both levels from a fresh clone to GDS in
+4 hours 33 minutes and ended with "every level and every own check passed"
 ([runs/make_signoff.rst](runs/make_signoff.rst)). `signoff run` gave SIGNOFF
-PASS at both levels, and so did `signoff run --release` at both levels on the
-same databases, each in its own folder of the clone. The project's own checks passed, flat timing among
-them: the clock targets are met at SS and FF in both modes, with 77.2 ps of
-spread over both levels and 47.5 ps inside a slice at SS, and every slice
-port budget holds in all eight contexts.
+PASS at `iopmp_slice` and at `iopmp`, and `signoff run --release` passed at
+both levels on the same databases. The project's own checks passed: flat
+timing at SS and FF in both modes with the clock targets and every slice port
+budget met in all eight contexts, the hold-buffer and SLVT shares, the scan
+shift simulation, the four-state start-up check and the mutant proofs. `make
+handoff` built every view from that run. Nothing stands in a pending list.
 
-One own check failed. The top's hold buffers take 10.13% of its cell area
-against the limit of under 10% (3.60% flat). The final stage repaired every
-path of the top to 20 ps of hold, where only the slice inputs need that
-margin. It now repairs the slice inputs to 20 ps and the rest to 10 ps, which
-the next clean run measures.
-
-Figures are from S9 and T24 at `66fe3c0`. Later commits change the top's
-final stage, documents and records.
+Figures are from S10 and T25 at `62a823a`. Later commits add the slice's port
+testbench and the proof of one more slice mutant, and bring the documents and
+records to the run. They change no file that the layout is built from.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock | 937 ps, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | slice +13.2 ps setup, +7.8 ps hold (FF); top +21.4 ps setup, +17.7 ps hold (FF); flat +33.8 ps setup, +7.8 ps hold (FF); all extracted | S9, T24 |
+| Main clock | 937 ps, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | slice +13.2 ps setup, +7.8 ps hold (FF); top +33.8 ps setup, +10.2 ps hold (FF); flat +33.8 ps setup, +7.8 ps hold (FF); all extracted | S10, T25 |
 | Latency, request to response, no contention | at most 12 cycles | 11 cycles | bench `latency` |
 | Throughput | one check per cycle | 100.0000% over 10,240 cycles | bench `workload` |
-| Slice cells | 21,000 planned | 22,424 synthesized at `STAGES` = 4 | S9, `scripts/unit_cells` |
-| Spine cells | 17,600 planned (first 13,000) | 17,435 synthesized; 29,370 placed, with repeaters, the clock tree and 6,137 hold buffers | `scripts/unit_cells`, T24 `scripts/cell_checks` |
-| Slice starting utilization | 54%, 1.5:1, short edge on the spine | 54.00%, 157.680 x 105.840 um (16,688.9 um2 of 16,700), west edge 105.840 um | S9, `scripts/cell_checks` |
-| Top outline | from the slices, at most 191,000 um2 | 365.040 x 522.720 um (190,813.7 um2) | T24 |
-| Channels between slices | at most 12 um | 10.8 um | T24, `scripts/cell_checks` |
-| Insertion delay | at most 595 ps | 541.6 ps at SS, 346.4 ps at FF, largest over every sink, flat | T24, `scripts/flat_timing` |
-| Skew | 80 ps in a slice, 100 ps across levels | 47.5 ps in a slice at SS (21.3 ps at FF); across levels 77.2 ps at SS and 57.9 ps at FF; flat | T24, `scripts/flat_timing` |
-| Slice port budgets in all eight contexts | the slice's own budgets | all met: inputs +20.0 ps latest (SS) and +10.8 ps earliest (FF), outputs +3.2 ps (SS) and +21.6 ps (FF) | T24, `scripts/flat_timing` |
-| Clock slew | 60 ps at TT | slice 45.8 ps, top 36.8 ps | S9, T24 |
-| Hold buffers | under 10% of cell area | slice 2.19%, top **10.13%**, flat 3.60% | T24, `scripts/cell_checks` |
-| SLVT share | at most 28% of cells | 0% | T24, `scripts/cell_checks` |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.29%, top 1.51% | S9, T24 |
-| Mutants | 26 of 30, 14 of 20 | top 27/30 and 19/20 (the stage check flag's survivor proved to change no port), slice 30/30 and 15/20 | S9, T24 |
-| RTL coverage | 90% of lines and branches | top 99.5% and 99.4%, slice 100% and 100% | S9, T24 |
-| DRC, LVS | no class of error beyond a stock block's | clean at both levels (DRC on the windows that `signoff` samples) | S9, T24 |
-| Scan | every chain shifts | every chain of the routed top and slices shifts; a cut chain is refused | T24, `scripts/scan_shift_sim` |
+| Slice cells | 21,000 planned | 22,424 synthesized at `STAGES` = 4 | S10, `scripts/unit_cells` |
+| Spine cells | 17,600 planned (first 13,000) | 17,435 synthesized; 27,827 placed, with repeaters, the clock tree and 4,594 hold buffers | `scripts/unit_cells`, T25 `scripts/cell_checks` |
+| Slice starting utilization | 54%, 1.5:1, short edge on the spine | 54.00%, 157.680 x 105.840 um (16,688.9 um2 of 16,700), west edge 105.840 um | S10, `scripts/cell_checks` |
+| Top outline | from the slices, at most 191,000 um2 | 365.040 x 522.720 um (190,813.7 um2) | T25 |
+| Channels between slices | at most 12 um | 10.8 um | T25, `scripts/cell_checks` |
+| Insertion delay | at most 595 ps | 543.3 ps at SS, 346.3 ps at FF, largest over every sink, flat | T25, `scripts/flat_timing` |
+| Skew | 80 ps in a slice, 100 ps across levels | 47.5 ps in a slice at SS (21.3 ps at FF); across levels 79.0 ps at SS and 57.6 ps at FF; flat | T25, `scripts/flat_timing` |
+| Slice port budgets in all eight contexts | the slice's own budgets | all met: inputs +16.5 ps latest (SS) and +12.2 ps earliest (FF), outputs +14.7 ps (SS) and +21.5 ps (FF) | T25, `scripts/flat_timing` |
+| Clock slew | 60 ps at TT | slice 45.8 ps, top 36.0 ps | S10, T25 |
+| Hold buffers | under 10% of cell area | slice 2.19%, top 7.78%, flat 3.16% | T25, `scripts/cell_checks` |
+| SLVT share | at most 28% of cells | 0% | T25, `scripts/cell_checks` |
+| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.29%, top 1.51% | S10, T25 |
+| Mutants | 26 of 30, 14 of 20 | top 27/30 and 19/20, slice 30/30 and 15/20 at release; slice 19/20 with its port testbench; the survivors of a stage check flag and of an idle SRAM read proved to change no port | S10, T25, [runs/mutants.rst](runs/mutants.rst) |
+| RTL coverage | 90% of lines and branches | top 99.5% and 99.4%, slice 100% and 100% | S10, T25 |
+| DRC, LVS | no class of error beyond a stock block's | clean at both levels (DRC on the windows that `signoff` samples) | S10, T25 |
+| Scan | every chain shifts | every chain of the routed top and slices shifts; a cut chain is refused | T25, `scripts/scan_shift_sim` |
 
 The plan's cell counts compare with the synthesized netlists; the placed
 counts add repeaters, the clock trees and hold buffers, and are given apart.
@@ -65,30 +61,29 @@ counts add repeaters, the clock trees and hold buffers, and are given apart.
 Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`)
 with its cell table by unit and the port budgets from the placed contexts, the
 review table (`doc/design_review.rst`), the reference model, the RTL at full
-size, the testbench with all sixteen items passing, mutants and coverage at
-both levels in CI, the proof that the one surviving control mutant of the
-stage check flag changes no port (`make formal`,
+size, the top-level testbench with all sixteen items passing, the slice's port
+testbench, mutants and coverage at both levels in CI, the proofs that two
+surviving control mutants change no port (`make formal`,
 [runs/mutants.rst](runs/mutants.rst)), scan insertion at both levels with the
 scan shift simulation, the four-state start-up check, both levels' flows to
-GDS from a clean clone with SIGNOFF PASS at each level (S9, T24), the final
-stage's incremental route, flat timing with the clock targets met at both
-corners and the per-context port budget table (T24), the hand-off views
-(`make handoff`, all 33 built from T24 in its clean clone), the integration
-notes and the pin plan (T24).
+GDS from a clean clone with SIGNOFF PASS at each level and at release (S10,
+T25), flat timing with the clock targets met at both corners and the
+per-context port budget table (T25), the hand-off views (`make handoff`, all
+34 files of its list built from T25 in its clean clone), the integration notes and the pin plan
+(T25).
 
-Open, each in `signoff/pending` where a check stands behind it:
+Open, none of them a sign-off item:
 
-- The top's hold-buffer share, 10.13% in T24 against under 10%. The fix is
-  in the final stage and needs the next clean run. T24's route held 7.78%
-  before its final stage, and the new final stage found nothing to repair
-  there in a trial (T24E).
 - The final stage's route that keeps untouched wires stopped on a scan pin
-  without access in T22, T24 and T24E, and make then routes every net again,
-  which adds about 50 minutes. The cause is not yet found.
-- The slice's draw in S9 left five control mutants alive (15 of 20 caught,
-  14 needed), listed in [runs/make_signoff.rst](runs/make_signoff.rst). Each
-  still needs a test or a proof that no port shows it.
-- Release 1.0, which follows a clean run in which every check passes.
+  without access in T22, T24, T24E and T25, and make then routed every net
+  again, which added about an hour to T25. The result is clean either way,
+  and the cause is not yet found.
+- The slice's draw at release counts the top-level testbench alone, which
+  cannot see the slice outputs that the top leaves open, so it stands at 15
+  of 20 in control logic (14 needed). With the slice's port testbench, which
+  `signoff` counts outside a release, it is 19 of 20.
+- The SRAM has no layout and only a typical timing view, so figures that rest
+  on it are estimates ([doc/integration.rst](doc/integration.rst)).
 
 ## Tools
 
@@ -108,8 +103,8 @@ arrival table with the sinks that set each spread, insertion, skew and the
 per-context port budget table), `scripts/cell_checks` (hold buffers, SLVT,
 channels, the slice's start), `scripts/scan_shift_sim` (every chain),
 `scripts/xcheck` (no unknown control output after each reset) and `make
-formal` (the proof that one surviving control mutant changes no port, which
-needs SymbiYosys with z3 and abc).
+formal` (the proofs that two surviving control mutants change no port, which
+need SymbiYosys with z3 and abc).
 
 ## Use
 
@@ -121,7 +116,7 @@ needs SymbiYosys with z3 and abc).
 | `make place-slice`, `cts-slice`, `grt-slice`, `route-slice` (and `-top`) | one stage of a level, with its report |
 | `make scan-slice`, `make scan-top` | the scan shift simulation of a routed level, and its cut-chain case |
 | `make check-floorplan` | the placed slice against its floorplan targets |
-| `make formal` | the proof of [runs/mutants.rst](runs/mutants.rst), about 2 minutes |
+| `make formal` | the proofs of [runs/mutants.rst](runs/mutants.rst), about 5 minutes |
 | `make handoff` | the hand-off views of both levels into `build/handoff` from the last `make signoff` ([doc/integration.rst](doc/integration.rst)) |
 | `make pin-plan`, `make picture` | the generated pin plan tables of the integration notes, and the layout picture |
 | `scripts/unit_cells` | synthesized cells by unit for the plan's table |
@@ -134,12 +129,12 @@ needs SymbiYosys with z3 and abc).
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module a file, with the package `iopmp_pkg` |
-| `tb/`, `model/` | the testbench, the reference model and the SRAM simulation model |
+| `tb/`, `model/` | the top-level and slice testbenches, the reference model and the SRAM simulation model |
 | `constraints/` | SDC for each level, mode chosen by `SIGNOFF_MODE` |
 | `flow/` | the flow library: shared settings and the scan hooks in `flow/common`, one folder per level |
 | `signoff/`, `designs/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, plan, review table and integration notes (reStructuredText) |
-| `formal/` | the proof harnesses of one surviving mutant |
+| `formal/` | the proof harnesses of two surviving mutants |
 | `runs/` | the run table, run records and `signoff.csv` |
 | `scripts/` | CI and sign-off drivers, the project's own checks, the layout picture |
 | `tests/cases/` | inputs that the project's own checks use |
