@@ -153,7 +153,8 @@ Each request is turned into one range of bytes ``[first, last]``. Let ``A`` be
    * - INCR
      - ``A`` aligned down to ``S``
      - ``first + B - 1``
-     - ``first + B - 1`` exceeds ``2^48 - 1``
+     - ``first[47:12] != last[47:12]`` (release 1.1), or ``first + B - 1``
+       exceeds ``2^48 - 1`` (release 1.0)
    * - WRAP
      - ``A`` aligned down to ``B``
      - ``first + B - 1``
@@ -167,6 +168,17 @@ The start is aligned down to the beat size because a read returns the whole
 first beat. An illegal burst is denied with fault code 6 without reading any
 entry. The range is compared at 4-byte granularity: ``F = first[47:2]`` and
 ``L = last[47:2]`` are the first and last granules.
+
+Release 1.1 denies an INCR burst whose bytes lie in two 4 KB pages, because
+AXI4 forbids a burst that crosses a 4 KB boundary (AMBA AXI protocol
+specification, section "Address structure") and the fabric relies on that rule.
+A burst that would pass the top of the address space crosses a page as well, so
+release 1.0's end-of-space rule is a case of the new one. FIXED and WRAP bursts
+never cross a page, because a wrap block is at most 2 KB and aligned to its
+size, and their rules are the same in both releases. Release 1.0 allows an INCR
+burst that crosses an inner page boundary, for example two 16-byte beats at
+``0xFFFF_FFFF_EFF0``, which release 1.1 denies with code 6. Ports, latency,
+throughput and ordering are the same in both releases.
 
 Domains and entries
 -------------------

@@ -55,23 +55,38 @@ grep -q "^SIGNOFF PASS" "$logs/signoff-iopmp_slice.log" || status=1
 if [ ! -f build/flow/iopmp/results/6_final.gds ]; then
   exit 1
 fi
-step scan make scan-slice scan-top
-
+# release 1.1's ECO on the routed top, beside the sign-off of release 1.0's top; no second make runs meanwhile,
+# since two makes would write the same stage keys at once
+echo "== eco: make eco-gds NUM_CORES=6"
+make eco-gds NUM_CORES=6 > "$logs/eco.log" 2>&1 &
+eco=$!
 step signoff-iopmp signoff run signoff/iopmp.toml -j 8 "${record[@]}"
 grep -h "^SIGNOFF" "$logs/signoff-iopmp.log"
 grep -q "^SIGNOFF PASS" "$logs/signoff-iopmp.log" || status=1
 
-# the project's own checks, each with its bad input
-step xcheck scripts/xcheck --work build/signoff-own/xcheck
-refuse xcheck-bad scripts/xcheck --work build/signoff-own/xcheck-bad --bad
-step cell-checks scripts/cell_checks --slice build/flow/iopmp_slice/results --top build/flow/iopmp/results \
+if ! wait $eco; then
+  tail -n 20 "$logs/eco.log"
+  echo "FAIL eco, see $logs/eco.log"
+  exit 1
+fi
+grep -h "FLW-098[2-7]\|FLW-0996" "$logs/eco.log"
+step scan make scan-slice scan-top scan-eco
+step signoff-iopmp_eco signoff run signoff/iopmp_eco.toml -j 8 "${record[@]}"
+grep -h "^SIGNOFF" "$logs/signoff-iopmp_eco.log"
+grep -q "^SIGNOFF PASS" "$logs/signoff-iopmp_eco.log" || status=1
+
+# the project's own checks on release 1.1's top, each with its bad input; release 1.0's top passed them in its
+# own clean run, and its layout is rebuilt unchanged
+step xcheck scripts/xcheck --design designs/iopmp_eco.json --work build/signoff-own/xcheck
+refuse xcheck-bad scripts/xcheck --design designs/iopmp_eco.json --work build/signoff-own/xcheck-bad --bad
+step cell-checks scripts/cell_checks --slice build/flow/iopmp_slice/results --top build/flow/iopmp-eco/results \
   --work build/signoff-own/cells
-step cell-checks-bad scripts/cell_checks --slice build/flow/iopmp_slice/results --top build/flow/iopmp/results \
+step cell-checks-bad scripts/cell_checks --slice build/flow/iopmp_slice/results --top build/flow/iopmp-eco/results \
   --work build/signoff-own/cells-bad --bad
 step formal make formal
-step flat-timing scripts/flat_timing --top build/signoff/iopmp --slice build/signoff/iopmp_slice \
+step flat-timing scripts/flat_timing --top build/signoff/iopmp_eco --slice build/signoff/iopmp_slice \
   --out build/signoff-own/flat
-step flat-timing-bad scripts/flat_timing --top build/signoff/iopmp --slice build/signoff/iopmp_slice \
+step flat-timing-bad scripts/flat_timing --top build/signoff/iopmp_eco --slice build/signoff/iopmp_slice \
   --out build/signoff-own/flat-bad --bad
 
 if [ $status -eq 0 ]; then
