@@ -31,7 +31,7 @@ COMMON = $(ROOT)/flow/common/platform.mk $(ROOT)/flow/common/parasitics.tcl $(RO
 SCAN_SWAP = $(ROOT)/flow/common/scan_swap.tcl
 SCAN_STITCH = $(ROOT)/flow/common/scan_stitch.tcl
 
-.PHONY: ci signoff formal picture eco-src eco-synth eco-gds scan-eco synth-slice place-slice ci-place check-floorplan check-floorplan-bad cts-slice grt-slice route-slice gds-slice \
+.PHONY: ci signoff formal picture eco-src eco-synth eco-gds scan-eco handoff-eco synth-slice place-slice ci-place check-floorplan check-floorplan-bad cts-slice grt-slice route-slice gds-slice \
   views-slice synth-top place-top cts-top grt-top route-top gds-top scan-place scan-slice scan-top FORCE
 
 # a key file changes only with the content of the stage's inputs, so a stage reruns on content and never on dates
@@ -285,7 +285,7 @@ eco-src:
 	cd $(ECO_SRC) && for patch in $(sort $(wildcard $(ROOT)/eco/*.patch)); do patch -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 
 # the patched top is synthesized again for the equivalence proof only; the layout is release 1.0's, patched
-ECO_DIR = $(BUILD)/iopmp-eco
+ECO_DIR = $(BUILD)/iopmp_eco
 ECO_KEYS = $(ECO_DIR)/keys
 ECO_TOP_SOURCES = $(patsubst $(ROOT)/rtl/%,$(ECO_SRC)/rtl/%,$(TOP_SOURCES))
 ECO_TOP = $(ORFS) FLOW_VARIANT=eco WORK_HOME=$(ECO_DIR) RESULTS_DIR=$(ECO_DIR)/results LOG_DIR=$(ECO_DIR)/logs \
@@ -318,6 +318,10 @@ $(ECO_KEYS)/final.done: $(ECO_KEYS)/final.key $(ECO_KEYS)/synth.done $(TOP_KEYS)
 	touch $@
 
 eco-synth: $(ECO_KEYS)/synth.done
+
+# hand-off views of release 1.1: its top with release 1.0's slice
+handoff-eco:
+	$(MAKE) --no-print-directory handoff TOP_DIR=$(ECO_DIR) HANDOFF_DIR=$(ROOT)/build/handoff-eco
 
 # the patch adds no flop, so the chains are release 1.0's
 scan-eco: $(ECO_KEYS)/final.done

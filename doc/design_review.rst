@@ -114,3 +114,66 @@ testbench run (``+test=...``) or the flow run that covers the finding.
        It finishes all its pairs, its acknowledge is discarded, and the main
        side takes no new request until then.
      - ``reset_ring`` (a reset in every ring cycle of an entry write)
+
+Release 1.1
+-----------
+
+The change of release 1.1 (the 4 KB page rule, made as an ECO on release
+1.0's routed top) was read against the requirements, the plan and release
+1.0 as built by a reviewer who had no part in it. Each finding below changed
+the ECO's plan before work on it began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Release 1.0's top is the route in which every net was laid again
+       after the kept-wire route stopped. A fix of that stop in the base
+       final stage would let the kept-wire route finish, so the rebuilt top
+       would differ from the GDS that integration holds.
+     - high
+     - The base final stage stays as released. The route fix is in the
+       ECO's own route only.
+     - run S11/T26: the base top's ``record`` check; run T26P: the frozen
+       check against that start
+   * - E2
+     - A route goal set from the patch alone misses by about 2.6 times,
+       because the router reworks neighbours' wires (T18: 537 nets laid,
+       1,406 changed).
+     - medium
+     - Every untouched net is held as special wiring while the changed nets
+       are routed, and the goal allows for the changed nets only.
+     - run T26P: ``nets_rerouted`` against its goal
+   * - E3
+     - A copy of the changed registers' cones duplicates the source table
+       read, and a 36-bit page compare after the adder adds three or four
+       gate levels to the path into the delay line's fault bits.
+     - high
+     - The crossing is taken from the adder's propagate bits 12 to 14 and
+       its carry into bit 12. The netlist change is cut at the range unit's
+       output, and only the new gates are sized, with every other cell held.
+     - run T26P: setup at SS and hold at FF, with the worst path through
+       the range unit
+   * - E4
+     - The clean run with the ECO in series comes near the length of a
+       working day, and one stop of the kept-wire route costs half an hour
+       to an hour more.
+     - medium
+     - The ECO starts as soon as the base top's GDS exists, beside the base
+       top's sign-off, and its route never falls back to a full route.
+     - run S11/T26 and T26P: times by step
+   * - E5
+     - Release 1.0 already allows a burst that ends on a page's last byte
+       and gives fault 6 at the top of the space, so most directed cases
+       pass on both releases.
+     - low
+     - Only the cases that cross an inner page must fail on release 1.0. A
+       case near the top of the space that crosses an inner page
+       (0xFFFF_FFFF_EFF0, two 16-byte beats) is added.
+     - ``page``, run on both releases' RTL

@@ -40,7 +40,7 @@ if [ $flow -eq 0 ]; then
     --out build/signoff/ci-slice-early -j 4 > "$logs/slice-early.log" 2>&1 || early=1
   signoff run signoff/iopmp.toml --early build/flow/iopmp/results/1_2_yosys.v \
     --out build/signoff/ci-top-early -j 4 > "$logs/top-early.log" 2>&1 || early=1
-  signoff run signoff/iopmp_eco.toml --early build/flow/iopmp-eco/results/1_2_yosys.v \
+  signoff run signoff/iopmp_eco.toml --early build/flow/iopmp_eco/results/1_2_yosys.v \
     --out build/signoff/ci-eco-early -j 4 > "$logs/eco-early.log" 2>&1 || early=1
 else
   early=1

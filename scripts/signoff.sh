@@ -79,9 +79,9 @@ grep -q "^SIGNOFF PASS" "$logs/signoff-iopmp_eco.log" || status=1
 # own clean run, and its layout is rebuilt unchanged
 step xcheck scripts/xcheck --design designs/iopmp_eco.json --work build/signoff-own/xcheck
 refuse xcheck-bad scripts/xcheck --design designs/iopmp_eco.json --work build/signoff-own/xcheck-bad --bad
-step cell-checks scripts/cell_checks --slice build/flow/iopmp_slice/results --top build/flow/iopmp-eco/results \
+step cell-checks scripts/cell_checks --slice build/flow/iopmp_slice/results --top build/flow/iopmp_eco/results \
   --work build/signoff-own/cells
-step cell-checks-bad scripts/cell_checks --slice build/flow/iopmp_slice/results --top build/flow/iopmp-eco/results \
+step cell-checks-bad scripts/cell_checks --slice build/flow/iopmp_slice/results --top build/flow/iopmp_eco/results \
   --work build/signoff-own/cells-bad --bad
 step formal make formal
 step flat-timing scripts/flat_timing --top build/signoff/iopmp_eco --slice build/signoff/iopmp_slice \

@@ -6,9 +6,9 @@ patience = 3
 
 # release 1.1: release 1.0's routed top with the 4 KB page rule added by an ECO; the slices are release 1.0's
 [files]
-synth = "build/flow/iopmp-eco/results/1_2_yosys.v"
-odb = "build/flow/iopmp-eco/results/6_final.odb"
-gds = "build/flow/iopmp-eco/results/6_final.gds"
+synth = "build/flow/iopmp_eco/results/1_2_yosys.v"
+odb = "build/flow/iopmp_eco/results/6_final.odb"
+gds = "build/flow/iopmp_eco/results/6_final.gds"
 
 [frozen]
 start = "build/flow/iopmp/results/6_final.odb"
