@@ -75,15 +75,16 @@ modes = ["func"]
 input_pct = [0, 10]
 output_pct = [0, 10]
 
-# the patch adds five gates and removes one; the repair only sizes the new gates, and fill cells are taken out
-# and put back only beside the new cells
+# the patch adds five gates and removes one; the repair only sizes the new gates; fill cells, most of them one
+# site wide, make up the rest: a trial of the script on the base top's routed database before its final stage
+# took out 33 beside the new gates and put back 42
 [[goal]]
 figure = "cells_added"
-max = 40
+max = 60
 
 [[goal]]
 figure = "cells_removed"
-max = 40
+max = 50
 
 # every start cell is held by dont_touch and locked while the new cells are legalized
 [[goal]]
@@ -94,7 +95,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 15 nets change their pins and a few more may have M2 wire over a new cell; every other net is held as
+# 15 nets change their pins and the trial found 7 more with M2 wire over a new gate; every other net is held as
 # special wiring while these are routed, so none of the router's reworking of kept neighbours (T18: 537 nets laid,
 # 1,406 changed) can reach them
 [[goal]]

@@ -55,13 +55,18 @@ foreach inst [$block getInsts] {
 # new cells start at the mean of the pins that they connect, and the fill there makes room for them
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set legalized {}
 proc place_new_cells {} {
-  global block dbu row_height start_cells
+  global block dbu row_height start_cells legalized
   set new {}
   foreach inst [$block getInsts] {
-    if {![dict exists $start_cells [$inst getName]]} {
+    if {![dict exists $start_cells [$inst getName]] && ![dict exists $legalized [$inst getName]]} {
       lappend new $inst
+      dict set legalized [$inst getName] 1
     }
+  }
+  if {![llength $new]} {
+    return
   }
   foreach inst $new {
     if {[$inst isPlaced]} {
@@ -89,9 +94,9 @@ proc place_new_cells {} {
     $inst setPlacementStatus PLACED
   }
 
-  # fill within reach of a new cell is removed, and only new cells are legalized
-  set reach_x [expr {1 * $dbu}]
-  set reach_y $row_height
+  # fill in the new cell's rows within 1.5 um of it is removed, and only new cells are legalized
+  set reach_x [expr {3 * $dbu / 2}]
+  set reach_y 0
   set removed 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isFiller]} {
@@ -100,8 +105,8 @@ proc place_new_cells {} {
     set box [$inst getBBox]
     foreach cell $new {
       set near [$cell getBBox]
-      if {[$box xMax] >= [$near xMin] - $reach_x && [$box xMin] <= [$near xMax] + $reach_x &&
-          [$box yMax] >= [$near yMin] - $reach_y && [$box yMin] <= [$near yMax] + $reach_y} {
+      if {[$box xMax] > [$near xMin] - $reach_x && [$box xMin] < [$near xMax] + $reach_x &&
+          [$box yMax] > [$near yMin] - $reach_y && [$box yMin] < [$near yMax] + $reach_y} {
         odb::dbInst_destroy $inst
         incr removed
         break
