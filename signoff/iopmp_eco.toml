@@ -13,8 +13,8 @@ gds = "build/flow/iopmp_eco/results/6_final.gds"
 [frozen]
 start = "build/flow/iopmp/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*", "u_range/_766_"]
-reason = "fill cells are taken out where the new cells are placed, and the gaps are filled again; u_range/_766_ made the end-of-space carry term, which the page crossing replaces, and is removed because nothing reads it"
+except = ["u_range/_766_"]
+reason = "u_range/_766_ made the end-of-space carry term, which the page crossing replaces, and is removed because nothing reads it"
 
 [[mode]]
 name = "func"
@@ -75,16 +75,14 @@ modes = ["func"]
 input_pct = [0, 10]
 output_pct = [0, 10]
 
-# the patch adds five gates and removes one; the repair only sizes the new gates; fill cells, most of them one
-# site wide, make up the rest: a trial of the script on the base top's routed database before its final stage
-# took out 33 beside the new gates and put back 42
+# the patch adds five gates and removes the one that nothing reads, and the repair may only size the new gates
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 5
 
 [[goal]]
 figure = "cells_removed"
-max = 50
+max = 1
 
 # every start cell is held by dont_touch and locked while the new cells are legalized
 [[goal]]
@@ -95,9 +93,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 15 nets change their pins and the trial found 7 more with M2 wire over a new gate; every other net is held as
-# special wiring while these are routed, so none of the router's reworking of kept neighbours (T18: 537 nets laid,
-# 1,406 changed) can reach them
+# 15 nets change their pins, and a trial of the script on the base top's route before its final stage found 7 more
+# with M2 wire over a new gate (23 rerouted in all); every other net is held as special wiring while these are
+# routed, so the router's reworking of kept neighbours (T18: 537 nets laid, 1,406 changed) cannot reach them
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 30
