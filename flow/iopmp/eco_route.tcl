@@ -12,71 +12,203 @@ set changed {}
 set list_file [open $::env(RESULTS_DIR)/$::env(ECO_ROUTE_NETS)]
 foreach name [split [string trim [read $list_file]] "\n"] {
   if {[$block findNet $name] eq "NULL"} {
-    utl::error FLW 981 "changed net $name is not in the design"
+    utl::error FLW 961 "changed net $name is not in the design"
   }
   dict set changed $name 1
 }
 close $list_file
 
-# held nets: each wire is kept as the net's global wire and stands as special wiring while the changed nets are
-# routed, because the router reworks regular wires of untouched nets near its markers and then lost a pin's
-# access point on one of them (DRT-1231)
-set held {}
-set pieces 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || [dict exists $changed $name]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  [odb::dbWire_create $net 1] append $wire
-  set swire [odb::dbSWire_create $net ROUTED]
+# metal boxes of a net's wire, vias by their layers, as {layer x_low y_low x_high y_high}
+proc wire_boxes {net} {
+  set boxes {}
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  $paths begin $wire
+  set piece [odb::dbWirePathShape]
+  $paths begin [$net getWire]
   while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $shape]} {
-      set box [odb::dbWirePathShape_shape_get $shape]
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getVia]
-        }
-        lassign [$box getViaXY] x y
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+    while {[$paths getNextShape $piece]} {
+      set shape [odb::dbWirePathShape_shape_get $piece]
+      if {![$shape isVia]} {
+        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
       }
-      incr pieces
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      foreach part [$via getBoxes] {
+        set layer [$part getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+          lappend boxes [list [$layer getName] [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+            [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+        }
+      }
     }
   }
-  odb::dbWire_destroy $wire
-  $net setSpecial
-  lappend held $net
+  return $boxes
 }
-utl::info FLW 982 "[llength $held] nets held as $pieces special shapes, [dict size $changed] nets to route"
 
-# only the changed nets have no wire, so the global and detailed routers lay only those
+# the router lays the changed nets with every other net held as special wiring, because it reworks regular wires
+# of untouched nets near its markers and then lost a pin's access point on one of them (DRT-1231); each held wire
+# waits in its net's global wire
+proc hold_others {changed} {
+  global block
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    [odb::dbWire_create $net 1] append $wire
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [odb::dbWirePathShape_shape_get $piece]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    lappend held $net
+  }
+  return $held
+}
+
+proc release {held} {
+  foreach net $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    set copy [$net getGlobalWire]
+    [odb::dbWire_create $net] append $copy
+    odb::dbWire_destroy $copy
+  }
+}
+
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(BLOCK_FLOW)/route_layers.tcl
-global_route -verbose
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
 
-# every held net gets its own wire back
-foreach net $held {
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
+# the router checks the LEF's corner spacing (20 nm on M2 and M3, 40 nm above) from the corners of the wires that
+# it lays but not from the corners of held wires, where a trial left seven corners at 18 nm; a held net that comes
+# that close to a new wire is routed again with the changed nets in another round, which starts a new session from
+# the DEF, since the router keeps its own copy of the nets from its first call (DRT-0218)
+set held [hold_others $changed]
+set round $::env(ECO_ROUTE_ROUND)
+utl::info FLW 962 "round $round: [llength $held] nets held, [dict size $changed] nets to route"
+global_route -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
+release $held
+
+# new wires by layer in 2 um bins
+set corner_spacing [dict create M2 20 M3 20 M4 40 M5 40 M6 40 M7 40]
+set bin [expr {2 * [$block getDbUnitsPerMicron]}]
+set bins {}
+set x_low_all 1e12
+set y_low_all 1e12
+set x_high_all -1e12
+set y_high_all -1e12
+dict for {name flag} $changed {
+  foreach box [wire_boxes [$block findNet $name]] {
+    lassign $box layer x_low y_low x_high y_high
+    for {set x [expr {$x_low / $bin}]} {$x <= $x_high / $bin} {incr x} {
+      for {set y [expr {$y_low / $bin}]} {$y <= $y_high / $bin} {incr y} {
+        dict lappend bins "$layer $x $y" $box
+      }
+    }
+    set x_low_all [expr {min($x_low_all, $x_low)}]
+    set y_low_all [expr {min($y_low_all, $y_low)}]
+    set x_high_all [expr {max($x_high_all, $x_high)}]
+    set y_high_all [expr {max($y_high_all, $y_high)}]
   }
-  $net clearSpecial
-  set copy [$net getGlobalWire]
-  [odb::dbWire_create $net] append $copy
-  odb::dbWire_destroy $copy
 }
+
+# held nets on cells within 20 um of the new wires, against the new wires in their bins and the bins around
+set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+set near {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMax] < $x_low_all - $reach || [$box xMin] > $x_high_all + $reach ||
+      [$box yMax] < $y_low_all - $reach || [$box yMin] > $y_high_all + $reach} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $changed [$net getName]]} {
+      dict set near [$net getName] $net
+    }
+  }
+}
+set close {}
+dict for {name net} $near {
+  foreach box [wire_boxes $net] {
+    lassign $box layer x_low y_low x_high y_high
+    if {![dict exists $corner_spacing $layer]} {
+      continue
+    }
+    set limit [dict get $corner_spacing $layer]
+    for {set x [expr {$x_low / $bin - 1}]} {$x <= $x_high / $bin + 1 && ![dict exists $close $name]} {incr x} {
+      for {set y [expr {$y_low / $bin - 1}]} {$y <= $y_high / $bin + 1} {incr y} {
+        if {![dict exists $bins "$layer $x $y"]} {
+          continue
+        }
+        foreach routed [dict get $bins "$layer $x $y"] {
+          lassign $routed routed_layer routed_x_low routed_y_low routed_x_high routed_y_high
+          set gap_x [expr {max($routed_x_low - $x_high, $x_low - $routed_x_high)}]
+          set gap_y [expr {max($routed_y_low - $y_high, $y_low - $routed_y_high)}]
+          if {$gap_x > 0 && $gap_y > 0 && $gap_x * $gap_x + $gap_y * $gap_y < $limit * $limit} {
+            dict set close $name 1
+            break
+          }
+        }
+      }
+    }
+    if {[dict exists $close $name]} {
+      break
+    }
+  }
+}
+utl::info FLW 963 "round $round: [dict size $close] held nets have a corner within the spacing of a new wire: [dict keys $close]"
+
+# another round lays the changed nets and those held nets again from a new DEF
+if {[dict size $close]} {
+  if {$round >= 4} {
+    utl::error FLW 964 "held nets still meet new wires at a corner after $round rounds"
+  }
+  dict for {name flag} $close {
+    dict set changed $name 1
+  }
+  dict for {name flag} $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set list_file [open $::env(RESULTS_DIR)/eco_round_nets.txt w]
+  puts $list_file [join [lsort [dict keys $changed]] "\n"]
+  close $list_file
+  write_def $::env(RESULTS_DIR)/eco_round.def
+  exit
+}
+utl::info FLW 965 "[dict size $changed] nets routed in $round rounds: [lsort [dict keys $changed]]"
 
 set open 0
 foreach net [$block getNets] {
@@ -85,6 +217,6 @@ foreach net [$block getNets] {
   }
 }
 if {$open} {
-  utl::error FLW 983 "$open nets have no wire after the ECO's route"
+  utl::error FLW 966 "$open nets have no wire after the ECO's route"
 }
 write_db $::env(RESULTS_DIR)/$::env(ECO_ROUTE_DB)
