@@ -297,7 +297,7 @@ $(ECO_KEYS)/synth.key: $(TOP_KEYS)/synth.key FORCE
 	$(call stage_key,$< $(sort $(wildcard $(ROOT)/eco/*.patch)))
 
 $(ECO_KEYS)/final.key: $(TOP_KEYS)/final.key $(ECO_KEYS)/synth.key FORCE
-	$(call stage_key,$(TOP_KEYS)/final.key $(ECO_KEYS)/synth.key $(addprefix $(ROOT)/flow/iopmp/,page_eco.tcl page_patch.tcl eco_route.tcl))
+	$(call stage_key,$(TOP_KEYS)/final.key $(ECO_KEYS)/synth.key $(addprefix $(ROOT)/flow/iopmp/,page_eco.tcl page_patch.tcl eco_route.tcl eco_clean.tcl))
 
 $(ECO_KEYS)/synth.done: $(ECO_KEYS)/synth.key $(TOP_KEYS)/synth.done
 	$(MAKE) --no-print-directory eco-src
@@ -312,16 +312,10 @@ $(ECO_KEYS)/final.done: $(ECO_KEYS)/final.key $(ECO_KEYS)/synth.done $(TOP_KEYS)
 	cp $(TOP_DIR)/results/6_final.spef $(ECO_DIR)/results/eco_start.spef
 	cp $(TOP_DIR)/results/6_final.sdc $(ECO_DIR)/results/5_route.sdc
 	$(ECO_TOP) run RUN_SCRIPT=$(ROOT)/flow/iopmp/page_eco.tcl RUN_LOG_NAME_STEM=6_eco_patch
-	rm -f $(ECO_DIR)/results/6_1_fill.odb
-	def=eco_placed.def; nets=eco_changed_nets.txt; \
-	for round in 1 2 3 4; do \
-	  $(ECO_TOP) run RUN_SCRIPT=$(ROOT)/flow/iopmp/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$round \
-	    ECO_ROUTE_DEF=$$def ECO_ROUTE_NETS=$$nets ECO_ROUTE_ROUND=$$round ECO_ROUTE_DB=6_1_fill.odb || exit 1; \
-	  test -f $(ECO_DIR)/results/6_1_fill.odb && break; \
-	  cp $(ECO_DIR)/results/eco_round.def $(ECO_DIR)/results/eco_round_$$round.def; \
-	  cp $(ECO_DIR)/results/eco_round_nets.txt $(ECO_DIR)/results/eco_round_$$round.txt; \
-	  def=eco_round_$$round.def; nets=eco_round_$$round.txt; \
-	done; test -f $(ECO_DIR)/results/6_1_fill.odb
+	$(ECO_TOP) run RUN_SCRIPT=$(ROOT)/flow/iopmp/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
+	  ECO_ROUTE_DEF=eco_placed.def ECO_ROUTE_NETS=eco_changed_nets.txt ECO_ROUTE_DB=eco_held.odb
+	$(ECO_TOP) run RUN_SCRIPT=$(ROOT)/flow/iopmp/eco_clean.tcl RUN_LOG_NAME_STEM=6_eco_clean \
+	  ECO_CLEAN_DEF=eco_held.def ECO_ROUTE_DB=6_1_fill.odb
 	$(ECO_TOP) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 

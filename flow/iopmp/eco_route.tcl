@@ -108,12 +108,11 @@ source $::env(BLOCK_FLOW)/route_layers.tcl
 set_thread_count $::env(NUM_CORES)
 
 # the router checks the LEF's corner spacing (20 nm on M2 and M3, 40 nm above) from the corners of the wires that
-# it lays but not from the corners of held wires, where a trial left seven corners at 18 nm; a held net that comes
-# that close to a new wire is routed again with the changed nets in another round, which starts a new session from
-# the DEF, since the router keeps its own copy of the nets from its first call (DRT-0218)
+# it lays but not from the corners of held wires, where a trial left seven corners at 18 nm; rounds that routed
+# such held nets again with the changed ones found 11, 19 and 30 more, so the held nets' corners are counted here
+# and a last pass with every wire regular (eco_clean.tcl) repairs them
 set held [hold_others $changed]
-set round $::env(ECO_ROUTE_ROUND)
-utl::info FLW 962 "round $round: [llength $held] nets held, [dict size $changed] nets to route"
+utl::info FLW 962 "[llength $held] nets held, [dict size $changed] nets to route"
 global_route -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
 release $held
@@ -186,29 +185,8 @@ dict for {name net} $near {
     }
   }
 }
-utl::info FLW 963 "round $round: [dict size $close] held nets have a corner within the spacing of a new wire: [dict keys $close]"
-
-# another round lays the changed nets and those held nets again from a new DEF
-if {[dict size $close]} {
-  if {$round >= 4} {
-    utl::error FLW 964 "held nets still meet new wires at a corner after $round rounds"
-  }
-  dict for {name flag} $close {
-    dict set changed $name 1
-  }
-  dict for {name flag} $changed {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  set list_file [open $::env(RESULTS_DIR)/eco_round_nets.txt w]
-  puts $list_file [join [lsort [dict keys $changed]] "\n"]
-  close $list_file
-  write_def $::env(RESULTS_DIR)/eco_round.def
-  exit
-}
-utl::info FLW 965 "[dict size $changed] nets routed in $round rounds: [lsort [dict keys $changed]]"
+utl::info FLW 963 "[dict size $close] held nets have a corner within the spacing of a new wire: [dict keys $close]"
+utl::info FLW 965 "[dict size $changed] nets routed: [lsort [dict keys $changed]]"
 
 set open 0
 foreach net [$block getNets] {
@@ -220,3 +198,4 @@ if {$open} {
   utl::error FLW 966 "$open nets have no wire after the ECO's route"
 }
 write_db $::env(RESULTS_DIR)/$::env(ECO_ROUTE_DB)
+write_def $::env(RESULTS_DIR)/[file rootname $::env(ECO_ROUTE_DB)].def
