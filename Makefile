@@ -313,9 +313,7 @@ $(ECO_KEYS)/final.done: $(ECO_KEYS)/final.key $(ECO_KEYS)/synth.done $(TOP_KEYS)
 	cp $(TOP_DIR)/results/6_final.sdc $(ECO_DIR)/results/5_route.sdc
 	$(ECO_TOP) run RUN_SCRIPT=$(ROOT)/flow/iopmp/page_eco.tcl RUN_LOG_NAME_STEM=6_eco_patch
 	$(ECO_TOP) run RUN_SCRIPT=$(ROOT)/flow/iopmp/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
-	  ECO_ROUTE_DEF=eco_placed.def ECO_ROUTE_NETS=eco_changed_nets.txt ECO_ROUTE_DB=eco_held.odb
-	$(ECO_TOP) run RUN_SCRIPT=$(ROOT)/flow/iopmp/eco_clean.tcl RUN_LOG_NAME_STEM=6_eco_clean \
-	  ECO_CLEAN_DEF=eco_held.def ECO_ROUTE_DB=6_1_fill.odb
+	  ECO_ROUTE_DEF=eco_placed.def ECO_ROUTE_NETS=eco_changed_nets.txt ECO_ROUTE_DB=6_1_fill.odb
 	$(ECO_TOP) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 

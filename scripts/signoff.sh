@@ -69,7 +69,7 @@ if ! wait $eco; then
   echo "FAIL eco, see $logs/eco.log"
   exit 1
 fi
-grep -h "FLW-098[2-7]\|FLW-0996" "$logs/eco.log"
+grep -h "FLW-09[6-9]" "$logs/eco.log"
 step scan make scan-slice scan-top scan-eco
 step signoff-iopmp_eco signoff run signoff/iopmp_eco.toml -j 8 "${record[@]}"
 grep -h "^SIGNOFF" "$logs/signoff-iopmp_eco.log"

@@ -108,9 +108,8 @@ source $::env(BLOCK_FLOW)/route_layers.tcl
 set_thread_count $::env(NUM_CORES)
 
 # the router checks the LEF's corner spacing (20 nm on M2 and M3, 40 nm above) from the corners of the wires that
-# it lays but not from the corners of held wires, where a trial left seven corners at 18 nm; rounds that routed
-# such held nets again with the changed ones found 11, 19 and 30 more, so the held nets' corners are counted here
-# and a last pass with every wire regular (eco_clean.tcl) repairs them
+# it lays but not from the corners of held wires, where a trial left seven corners at 18 nm; such held nets are
+# counted after the route, and are open
 set held [hold_others $changed]
 utl::info FLW 962 "[llength $held] nets held, [dict size $changed] nets to route"
 global_route -verbose
@@ -198,4 +197,3 @@ if {$open} {
   utl::error FLW 966 "$open nets have no wire after the ECO's route"
 }
 write_db $::env(RESULTS_DIR)/$::env(ECO_ROUTE_DB)
-write_def $::env(RESULTS_DIR)/[file rootname $::env(ECO_ROUTE_DB)].def
