@@ -17,6 +17,22 @@ at both levels and passed every check of the project's own. The hand-off
 views and the pin plan were built from them. The runs are described in the run
 table. Figures that rest on estimates are listed under `Estimates`_.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on
+release 1.0's routed top. An INCR burst whose bytes lie in two 4 KB pages is
+denied with fault code 6 (burst) without reading any entry, as the interface
+document's checked range table states. Release 1.0 allows such a burst when
+it crosses an inner page boundary and its entries allow it, and denies only a
+burst that passes the top of the address space. Nothing else changes at the
+ports: the port list, pin plan, latency, throughput, ordering, resets and
+scan are release 1.0's, and so are the slice's GDS, LEF and Liberty views. In
+the top, five gates are added beside the range unit and one is removed, and
+22 nets are routed again (T26P in the run table). ``make handoff-eco`` builds
+the top's views of release 1.1 into ``build/handoff-eco`` beside release
+1.0's slice views.
+
 Hand-off views
 --------------
 
