@@ -438,6 +438,39 @@ hold is not meaningful. Area is standard-cell area without macros.
      - 0 router markers; sign-off DRC, LVS and routing clean
      - 4,306.0
      - :doc:`make_signoff`
+   * - S11
+     - slice
+     - ``97b8d90``
+     - rebuild of release 1.0 from a clean clone, GDS, SIGNOFF PASS with S10's figures
+     - +13.2
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 2,564.2
+     - :doc:`page_eco`
+   * - T26
+     - top
+     - ``97b8d90``
+     - rebuild of release 1.0, GDS (final stage's second route run by hand), SIGNOFF PASS with T25's figures, ``record`` passes
+     - +33.8
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0 router markers; sign-off DRC, LVS and routing clean
+     - 4,306.0
+     - :doc:`page_eco`
+   * - T26P
+     - top
+     - ``b13dc65``
+     - release 1.1 ECO on T26: 5 gates added, 1 removed, 22 nets routed with every other wire held; GDS; SIGNOFF FAIL on routing and drc (M3 spacing against held wires) and levels; own checks pass
+     - +33.8 (flat)
+     - 0
+     - +7.8 (FF, flat)
+     - 0
+     - 0 router markers; sign-off routing 12, DRC 8 (M3)
+     - 4,306.6
+     - :doc:`page_eco`
    * - M1
      - both
      - ``e4d5e31``
@@ -475,3 +508,4 @@ hold is not meaningful. Area is standard-cell area without macros.
    top_route
    top_closure
    mutants
+   page_eco

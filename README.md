@@ -18,20 +18,37 @@ four pair taps (red).
 
 ## Status
 
-Release 1.0 is commit `62a823a`. A clean `RECORD=1 make signoff` of that
-commit (slice S10, top T25) built both levels from a fresh clone to GDS in
-4 hours 33 minutes and ended with "every level and every own check passed"
-([runs/make_signoff.rst](runs/make_signoff.rst)). `signoff run` gave SIGNOFF
-PASS at `iopmp_slice` and at `iopmp`, and `signoff run --release` passed at
-both levels on the same databases. The project's own checks passed: flat
-timing at SS and FF in both modes with the clock targets and every slice port
-budget met in all eight contexts, the hold-buffer and SLVT shares, the scan
-shift simulation, the four-state start-up check and the mutant proofs. `make
-handoff` built every view from that run. Nothing stands in a pending list.
+Release 1.0 is commit `62a823a`, and it is the signed-off release. A clean
+`RECORD=1 make signoff` of that commit (slice S10, top T25) built both levels
+from a fresh clone to GDS in 4 hours 33 minutes and ended with "every level
+and every own check passed" ([runs/make_signoff.rst](runs/make_signoff.rst)).
+`signoff run` gave SIGNOFF PASS at `iopmp_slice` and at `iopmp`, and `signoff
+run --release` passed at both levels on the same databases. The project's own
+checks passed: flat timing at SS and FF in both modes with the clock targets
+and every slice port budget met in all eight contexts, the hold-buffer and
+SLVT shares, the scan shift simulation, the four-state start-up check and the
+mutant proofs. `make handoff` built every view from that run.
 
-Figures are from S10 and T25 at `62a823a`. Later commits add the slice's port
-testbench and the proof of one more slice mutant, and bring the documents and
-records to the run. They change no file that the layout is built from.
+Release 1.1 adds one functional change, made as an ECO on release 1.0's
+routed top: an INCR burst whose bytes lie in two 4 KB pages is denied with
+fault code 6 ([doc/interface.rst](doc/interface.rst), "Checked range"). It is
+not signed off yet. A rebuild of release 1.0 from a fresh clone of `97b8d90`
+(S11, T26) gave SIGNOFF PASS at both levels with T25's figures, and the ECO on
+T26's routed top (T26P, [runs/page_eco.rst](runs/page_eco.rst)) added five
+gates, removed one and routed 22 nets again in about a minute of the
+router's time, with every other wire held. Its sign-off run passed 26
+checks, among them equivalence with the patched RTL, slack, the frozen table
+and the goals, and failed three: `routing` and `drc` found 12 and 8 spacing
+markers on M3 between the new wires and held ones, and `levels` found the
+slice's GDS written again, by a slip of this run, after the slice's sign-off.
+All three stand in `signoff/pending`.
+Its flat timing, hold-buffer and SLVT shares, scan shift and four-state
+start-up checks pass. Neither `signoff run --release` nor `make handoff-eco`
+has been run for release 1.1.
+
+Figures in the table are from S10 and T25 at `62a823a`; T26 repeated them
+exactly, and T26P kept them (setup +33.8 ps, hold +7.8 ps flat, hold buffers
+7.78%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -70,14 +87,24 @@ GDS from a clean clone with SIGNOFF PASS at each level and at release (S10,
 T25), flat timing with the clock targets met at both corners and the
 per-context port budget table (T25), the hand-off views (`make handoff`, all
 34 files of its list built from T25 in its clean clone), the integration notes and the pin plan
-(T25).
+(T25). For release 1.1: the page rule in the specification, the RTL, model and
+testbench patches (the page cases fail on release 1.0's RTL and pass on
+release 1.1's), the ECO's patch, placement and route scripts, its sign-off
+configuration with its frozen table and goals, and the review rows E1 to E5.
 
-Open, none of them a sign-off item:
+Open:
 
-- The final stage's route that keeps untouched wires stopped on a scan pin
-  without access in T22, T24, T24E and T25, and make then routed every net
-  again, which added about an hour to T25. The result is clean either way,
-  and the cause is not yet found.
+- Release 1.1's route leaves 12 spacing markers on M3 (8 corner spacing and
+  4 end-of-line) between wires that it laid and wires that it held, beside
+  the source table. The router checks no corner or line end of the held
+  wiring, and three attempts to remove them did not converge
+  ([runs/page_eco.rst](runs/page_eco.rst)). Release 1.1 is not signed off
+  until they are gone, and the slice's sign-off and the ECO's are run again.
+- The base final stage's route that keeps untouched wires stopped on a scan
+  pin without access in T22, T24, T24E and T25, and make then routes every
+  net again, which adds over an hour. That stage stays as released so that
+  make rebuilds release 1.0; the ECO's route holds every untouched wire
+  instead. The cause inside the router is not found.
 - The slice's draw at release counts the top-level testbench alone, which
   cannot see the slice outputs that the top leaves open, so it stands at 15
   of 20 in control logic (14 needed). With the slice's port testbench, which
@@ -111,7 +138,9 @@ need SymbiYosys with z3 and abc).
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks: lock, design, bench, mutants and coverage at both levels, the slice through placement with its floorplan check and scan shift, the top's synthesis, the early sign-off runs and the four-state start-up check |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels, and the project's own checks; it runs for hours, outside CI |
+| `make signoff` | every level from a clean checkout to GDS, release 1.1's ECO on the routed top, `signoff run` at both levels and on the ECO, and the project's own checks on the ECO's top; it runs for hours, outside CI |
+| `make eco-src`, `make eco-synth`, `make eco-gds`, `make scan-eco` | release 1.1: the patched sources in `build/eco/src`, their synthesis for the equivalence proof, the ECO on the routed top, and its scan shift |
+| `make handoff-eco` | the hand-off views of release 1.1's top into `build/handoff-eco` |
 | `make gds-slice`, `make views-slice`, `make gds-top` | the slice to GDS, its abstract and Liberty views, and the top to GDS with its ECO stage |
 | `make place-slice`, `cts-slice`, `grt-slice`, `route-slice` (and `-top`) | one stage of a level, with its report |
 | `make scan-slice`, `make scan-top` | the scan shift simulation of a routed level, and its cut-chain case |
@@ -132,7 +161,8 @@ need SymbiYosys with z3 and abc).
 | `tb/`, `model/` | the top-level and slice testbenches, the reference model and the SRAM simulation model |
 | `constraints/` | SDC for each level, mode chosen by `SIGNOFF_MODE` |
 | `flow/` | the flow library: shared settings and the scan hooks in `flow/common`, one folder per level |
-| `signoff/`, `designs/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/`, `designs/` | sign-off configurations (release 1.1's in `signoff/iopmp_eco.toml`), the locked limits and the pending list |
+| `eco/` | release 1.1's patches to the RTL, the model and the testbench |
 | `doc/` | specification, plan, review table and integration notes (reStructuredText) |
 | `formal/` | the proof harnesses of two surviving mutants |
 | `runs/` | the run table, run records and `signoff.csv` |
