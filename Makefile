@@ -297,14 +297,15 @@ $(ECO_KEYS)/synth.key: $(TOP_KEYS)/synth.key FORCE
 	$(call stage_key,$< $(sort $(wildcard $(ROOT)/eco/*.patch)))
 
 $(ECO_KEYS)/final.key: $(TOP_KEYS)/final.key $(ECO_KEYS)/synth.key FORCE
-	$(call stage_key,$(TOP_KEYS)/final.key $(ECO_KEYS)/synth.key $(addprefix $(ROOT)/flow/iopmp/,page_eco.tcl page_patch.tcl eco_route.tcl eco_clean.tcl))
+	$(call stage_key,$(TOP_KEYS)/final.key $(ECO_KEYS)/synth.key $(addprefix $(ROOT)/flow/iopmp/,page_eco.tcl page_patch.tcl eco_route.tcl eco_route_check.tcl))
 
 $(ECO_KEYS)/synth.done: $(ECO_KEYS)/synth.key $(TOP_KEYS)/synth.done
 	$(MAKE) --no-print-directory eco-src
 	$(ECO_TOP) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
-# the patch, its placement and repair on the routed top, then its route with every other wire held
+# the patch, its placement and repair on the routed top, then its route with every other wire held; a held net that the
+# router's check finds in a marker with a routed one joins the routed nets in the next round, up to four rounds
 $(ECO_KEYS)/final.done: $(ECO_KEYS)/final.key $(ECO_KEYS)/synth.done $(TOP_KEYS)/final.done
 	mkdir -p $(ECO_DIR)/results
 	cp $(TOP_DIR)/results/6_final.odb $(ECO_DIR)/results/eco_start.odb
@@ -312,8 +313,17 @@ $(ECO_KEYS)/final.done: $(ECO_KEYS)/final.key $(ECO_KEYS)/synth.done $(TOP_KEYS)
 	cp $(TOP_DIR)/results/6_final.spef $(ECO_DIR)/results/eco_start.spef
 	cp $(TOP_DIR)/results/6_final.sdc $(ECO_DIR)/results/5_route.sdc
 	$(ECO_TOP) run RUN_SCRIPT=$(ROOT)/flow/iopmp/page_eco.tcl RUN_LOG_NAME_STEM=6_eco_patch
-	$(ECO_TOP) run RUN_SCRIPT=$(ROOT)/flow/iopmp/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
-	  ECO_ROUTE_DEF=eco_placed.def ECO_ROUTE_NETS=eco_changed_nets.txt ECO_ROUTE_DB=6_1_fill.odb
+	rm -f $(ECO_DIR)/results/6_1_fill.odb
+	cp $(ECO_DIR)/results/eco_changed_nets.txt $(ECO_DIR)/results/eco_route_nets_1.txt
+	for round in 1 2 3 4; do \
+	  $(ECO_TOP) run RUN_SCRIPT=$(ROOT)/flow/iopmp/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$round \
+	    ECO_ROUTE_DEF=eco_placed.def ECO_ROUTE_NETS=eco_route_nets_$$round.txt ECO_ROUTE_ROUND=$$round \
+	    ECO_ROUTE_DB=eco_routed_$$round.odb || exit 1; \
+	  $(ECO_TOP) run RUN_SCRIPT=$(ROOT)/flow/iopmp/eco_route_check.tcl RUN_LOG_NAME_STEM=6_eco_route_check_$$round \
+	    ECO_ROUTE_DB=eco_routed_$$round.odb ECO_ROUTE_NETS=eco_route_nets_$$round.txt ECO_ROUTE_ROUND=$$round ECO_ROUTE_ROUNDS=4 \
+	    ECO_ROUTE_NEXT=eco_route_nets_$$((round + 1)).txt ECO_ROUTE_FINAL=6_1_fill.odb || exit 1; \
+	  test -f $(ECO_DIR)/results/6_1_fill.odb && break; \
+	done
 	$(ECO_TOP) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 

@@ -146,6 +146,15 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
   -digits $digits > $results/hold.rpt
 
+# worst paths through the pins that a change names
+if {[info exists ::env(FLAT_THROUGH)] && $::env(FLAT_THROUGH) ne ""} {
+  set pins [get_pins $::env(FLAT_THROUGH)]
+  report_checks -path_delay max -through $pins -format full_clock_expanded -fields {slew cap fanout} \
+    -digits $digits > $results/through_setup.rpt
+  report_checks -path_delay min -through $pins -format full_clock_expanded -fields {slew cap fanout} \
+    -digits $digits > $results/through_hold.rpt
+}
+
 # paths across the slice boundary, worst of each kind per instance
 set boundary [open $results/boundary.tsv w]
 file mkdir $results/boundary

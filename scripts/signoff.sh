@@ -85,7 +85,7 @@ step cell-checks-bad scripts/cell_checks --slice build/flow/iopmp_slice/results 
   --work build/signoff-own/cells-bad --bad
 step formal make formal
 step flat-timing scripts/flat_timing --top build/signoff/iopmp_eco --slice build/signoff/iopmp_slice \
-  --out build/signoff-own/flat
+  --through u_range/page_nand/Y --out build/signoff-own/flat
 step flat-timing-bad scripts/flat_timing --top build/signoff/iopmp_eco --slice build/signoff/iopmp_slice \
   --out build/signoff-own/flat-bad --bad
 

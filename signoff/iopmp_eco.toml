@@ -93,9 +93,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 15 nets change their pins, and a trial of the script on the base top's route before its final stage found 7 more
-# with M2 wire over a new gate (23 rerouted in all); every other net is held as special wiring while these are
-# routed, so the router's reworking of kept neighbours (T18: 537 nets laid, 1,406 changed) cannot reach them
+# 15 nets change their pins and 7 more have M2 wire over a new gate (23 rerouted in T26P); every other net is held as
+# special wiring while these are routed, so the router's reworking of kept neighbours (T18: 537 nets laid, 1,406
+# changed) cannot reach them; a held net in a marker with a routed one joins them for the next round, and a trial of
+# the rounds on T26 added one net in each of two rounds
 [[goal]]
 figure = "nets_rerouted"
 max = 30
