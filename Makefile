@@ -313,7 +313,7 @@ $(ECO_KEYS)/final.done: $(ECO_KEYS)/final.key $(ECO_KEYS)/synth.done $(TOP_KEYS)
 	cp $(TOP_DIR)/results/6_final.spef $(ECO_DIR)/results/eco_start.spef
 	cp $(TOP_DIR)/results/6_final.sdc $(ECO_DIR)/results/5_route.sdc
 	$(ECO_TOP) run RUN_SCRIPT=$(ROOT)/flow/iopmp/page_eco.tcl RUN_LOG_NAME_STEM=6_eco_patch
-	rm -f $(ECO_DIR)/results/6_1_fill.odb
+	rm -f $(ECO_DIR)/results/6_1_fill.odb $(ECO_DIR)/results/eco_route_nets_*.txt $(ECO_DIR)/logs/6_eco_route_*.log
 	cp $(ECO_DIR)/results/eco_changed_nets.txt $(ECO_DIR)/results/eco_route_nets_1.txt
 	for round in 1 2 3 4; do \
 	  $(ECO_TOP) run RUN_SCRIPT=$(ROOT)/flow/iopmp/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$round \
