@@ -167,13 +167,68 @@ The ECO ran at ``b13dc65``, whose make rule followed the held route with the
 last pass of attempt 3, and that pass stopped with DRT-0626. The held route's
 database was then taken by hand as the stage's result (``6_1_fill.odb``), and
 the rule's remaining steps (final report and GDS) were run by hand. From
-``f5edefd`` on, the make rule does exactly that. The patch and placement
-took 1 minute 19 seconds, the route session 2 minutes 17 seconds, and the
-final report and GDS 11 minutes. The corners
-against held wires are open (see `Sign-off`_).
+``f5edefd`` to ``6378abf``, the make rule did exactly that. The patch and
+placement took 1 minute 19 seconds, the route session 2 minutes 17 seconds,
+and the final report and GDS 11 minutes.
 
-Sign-off
---------
+The second route (T26Q)
+-----------------------
+
+T26P's route report was empty: the router saw no marker against the held
+wires. Sign-off's ``routing`` check runs the router's own check with every
+wire regular, and there the 12 markers stood. Held wires are special wiring
+in the route session, and the router neither kept the 20 nm corner spacing
+nor the 31 nm end-to-end spacing from them. Two changes followed
+(``51c86f7``).
+
+First, each held M3 line end gets two extra shapes in the route session
+only: the line 13 nm longer, so that the 18 nm that the router keeps from it
+is 31 nm from the real end, and a cap 1 nm long and 3 nm wider on each side
+at the corners. The held wires come back from their copies unchanged. In a
+trial on T26 this alone left one marker against a held net, a corner on M2
+between ``u_range/_029_`` and ``u_range/_202_``, where T26P had 12 on M3. The
+same guards on M2 as well did not converge (29 markers after ten passes,
+stopped), because they bar many tracks beside the cells' pins.
+
+Second, after each round a session of its own reads the routed database and
+runs the router's check around the routed nets
+(``flow/iopmp/eco_route_check.tcl``). A held net found in a marker with a
+routed net joins the routed nets, and the next round routes all of them
+again from the same placed DEF, up to four rounds. The check had to be a
+session of its own: run in the routing session after the held wires were
+made regular again, it reported nothing, since the router still held them as
+special wiring. A held net could not be routed again in the same session
+either, because the router then found its pins outside every guide
+(DRT-0218). On T26P's database the check reports exactly the 12 markers that
+sign-off found, and it names their 9 held nets.
+
+Inside the checked area the router's check also lists about 83 markers
+between or on untouched nets alone, the same in every round. They are left to
+sign-off, whose ``routing`` check passed T26 with the same wires.
+
+``make eco-gds`` ran at ``51c86f7`` on T26's databases, with 8 threads:
+
+.. code-block:: text
+
+   [INFO FLW-0962] round 1: 28463 nets held, 22 nets to route
+   [INFO FLW-0998] round 1: 1 markers between routed and held nets, held nets in them: u_range/_202_
+   [INFO FLW-0962] round 2: 28462 nets held, 23 nets to route
+   [INFO FLW-0998] round 2: 1 markers between routed and held nets, held nets in them: u_range/_100_
+   [INFO FLW-0962] round 3: 28461 nets held, 24 nets to route
+   [INFO FLW-0998] round 3: 0 markers between routed and held nets, held nets in them:
+
+In round 2 the router itself kept one M3 spacing marker between the rerouted
+``u_range/_202_`` and the held ``u_range/_100_`` through its last pass, so
+``_100_`` was routed in round 3 as well. The router's time by round was
+1 minute 52 seconds, 4 minutes 26 seconds and 3 minutes 18 seconds, at a
+peak of 5.9 GB, and each check took about 25 seconds. The whole stage, from
+the copy of T26's database to the GDS, took 18 minutes: 1 minute for the
+patch and placement, 13 minutes for the three rounds and their checks, and
+4 minutes for the final report and GDS. The patched and placed DEF equals
+T26P's apart from its date line.
+
+Sign-off of T26P
+----------------
 
 ``signoff run signoff/iopmp_eco.toml -j 7 --record`` ran on T26P beside the
 base top's sign-off and took about 45 minutes. Every check of function,
@@ -204,7 +259,7 @@ also ran the final report and GDS of the slice and of the base top again,
 from the same databases, at 15:40. The slice's GDS then carried a new time
 stamp and no longer matched its sign-off run. The ECO had copied its start
 database before that, and the base top's sign-off had read its inputs before
-it. All three items stand in ``signoff/pending``. The power figure of 7.6 mW
+it. All three items stood in ``signoff/pending`` until T26Q. The power figure of 7.6 mW
 is the top's own cells on the ECO's workload, against 232.7 mW for T26, whose
 figure includes the slices' runs. The difference most likely comes from the
 slice's run not being matched, so that the slices' power was not counted, and

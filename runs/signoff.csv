@@ -16,6 +16,23 @@ iopmp,setup_slack_ns,0.033763
 iopmp,synth_cells,17435
 iopmp,timed_endpoints,20326
 iopmp,wire_length_um,602954
+iopmp_eco,bench_idle_latency_cycles,11
+iopmp_eco,bench_stages,4
+iopmp_eco,bench_throughput_pct,100
+iopmp_eco,cell_area_um2,4306.6
+iopmp_eco,core_area_um2,188901
+iopmp_eco,die_area_um2,190814
+iopmp_eco,excepted_endpoints,568
+iopmp_eco,exceptions,7
+iopmp_eco,hold_slack_ns,0.010205
+iopmp_eco,idle_latency_over_stages,7
+iopmp_eco,max_delays_ns,0.937
+iopmp_eco,period_ns,0.937
+iopmp_eco,power_mw,232.662
+iopmp_eco,setup_slack_ns,0.033756
+iopmp_eco,synth_cells,17465
+iopmp_eco,timed_endpoints,20326
+iopmp_eco,wire_length_um,603007
 iopmp_slice,bench_idle_latency_cycles,11
 iopmp_slice,bench_stages,4
 iopmp_slice,bench_throughput_pct,100
