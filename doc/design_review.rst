@@ -140,7 +140,7 @@ the ECO's plan before work on it began.
      - high
      - The base final stage stays as released. The route fix is in the
        ECO's own route only.
-     - run S11/T26: the base top's ``record`` check; run T26P: the frozen
+     - run S11/T26: the base top's ``record`` check; run T26Q: the frozen
        check against that start
    * - E2
      - A route goal set from the patch alone misses by about 2.6 times,
@@ -148,8 +148,9 @@ the ECO's plan before work on it began.
        1,406 changed).
      - medium
      - Every untouched net is held as special wiring while the changed nets
-       are routed, and the goal allows for the changed nets only.
-     - run T26P: ``nets_rerouted`` against its goal
+       are routed, and the goal allows for the changed nets and for the held
+       neighbours that the router's check sends to a further round.
+     - run T26Q: ``nets_rerouted`` (25) against its goal (30)
    * - E3
      - A copy of the changed registers' cones duplicates the source table
        read, and a 36-bit page compare after the adder adds three or four
@@ -158,8 +159,8 @@ the ECO's plan before work on it began.
      - The crossing is taken from the adder's propagate bits 12 to 14 and
        its carry into bit 12. The netlist change is cut at the range unit's
        output, and only the new gates are sized, with every other cell held.
-     - run T26P: setup at SS and hold at FF, with the worst path through
-       the range unit
+     - run T26Q: setup at SS and hold at FF, with the worst paths through
+       the new gates in flat timing, one corner a session
    * - E4
      - The clean run with the ECO in series comes near the length of a
        working day, and one stop of the kept-wire route costs half an hour
@@ -167,7 +168,8 @@ the ECO's plan before work on it began.
      - medium
      - The ECO starts as soon as the base top's GDS exists, beside the base
        top's sign-off, and its route never falls back to a full route.
-     - run S11/T26 and T26P: times by step
+     - run S11/T26 and T26Q: times by step; the clean ``make signoff`` with
+       the ECO has not run yet
    * - E5
      - Release 1.0 already allows a burst that ends on a page's last byte
        and gives fault 6 at the top of the space, so most directed cases

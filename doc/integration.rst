@@ -29,9 +29,10 @@ burst that passes the top of the address space. Nothing else changes at the
 ports: the port list, pin plan, latency, throughput, ordering, resets and
 scan are release 1.0's, and so are the slice's GDS, LEF and Liberty views. In
 the top, five gates are added beside the range unit and one is removed, and
-22 nets are routed again (T26P in the run table). ``make handoff-eco`` builds
+24 nets are routed again (T26Q in the run table). ``make handoff-eco`` builds
 the top's views of release 1.1 into ``build/handoff-eco`` beside release
-1.0's slice views.
+1.0's slice views, with the flat timing reports of release 1.1's top. From
+T26Q, at ``101bca7``, it built all 34 files of its list.
 
 Hand-off views
 --------------

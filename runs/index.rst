@@ -441,7 +441,7 @@ hold is not meaningful. Area is standard-cell area without macros.
    * - S11
      - slice
      - ``97b8d90``
-     - rebuild of release 1.0 from a clean clone, GDS, SIGNOFF PASS with S10's figures
+     - rebuild of release 1.0 from a clean clone, GDS, SIGNOFF PASS with S10's figures; release bars pass
      - +13.2
      - 0
      - +7.8 (FF)
@@ -452,7 +452,7 @@ hold is not meaningful. Area is standard-cell area without macros.
    * - T26
      - top
      - ``97b8d90``
-     - rebuild of release 1.0, GDS (final stage's second route run by hand), SIGNOFF PASS with T25's figures, ``record`` passes
+     - rebuild of release 1.0, GDS (final stage's second route run by hand), SIGNOFF PASS with T25's figures, ``record`` passes; release bars pass
      - +33.8
      - 0
      - +10.2 (FF)
@@ -469,6 +469,17 @@ hold is not meaningful. Area is standard-cell area without macros.
      - +7.8 (FF, flat)
      - 0
      - 0 router markers; sign-off routing 12, DRC 8 (M3)
+     - 4,306.6
+     - :doc:`page_eco`
+   * - T26Q
+     - top
+     - ``51c86f7``
+     - release 1.1 ECO on T26: 5 gates added, 1 removed, 24 nets routed in three rounds with guards on held M3 line ends; GDS; SIGNOFF PASS (30 checks), release bars pass; own checks pass
+     - +33.8 (+33.8 flat)
+     - 0
+     - +10.2 (FF; +7.8 flat)
+     - 0
+     - 0 router markers against held wires; sign-off DRC, LVS and routing clean
      - 4,306.6
      - :doc:`page_eco`
    * - M1

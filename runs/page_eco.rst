@@ -188,7 +188,8 @@ at the corners. The held wires come back from their copies unchanged. In a
 trial on T26 this alone left one marker against a held net, a corner on M2
 between ``u_range/_029_`` and ``u_range/_202_``, where T26P had 12 on M3. The
 same guards on M2 as well did not converge (29 markers after ten passes,
-stopped), because they bar many tracks beside the cells' pins.
+stopped), most likely because a cap bars the neighbouring tracks past every
+line end, and M2 line ends crowd beside the cells' pins.
 
 Second, after each round a session of its own reads the routed database and
 runs the router's check around the routed nets
@@ -202,8 +203,8 @@ either, because the router then found its pins outside every guide
 (DRT-0218). On T26P's database the check reports exactly the 12 markers that
 sign-off found, and it names their 9 held nets.
 
-Inside the checked area the router's check also lists about 83 markers
-between or on untouched nets alone, the same in every round. They are left to
+Inside the checked area the router's check also lists 83 or 84 markers
+between or on untouched nets alone in each round. The rounds leave them to
 sign-off, whose ``routing`` check passed T26 with the same wires.
 
 ``make eco-gds`` ran at ``51c86f7`` on T26's databases, with 8 threads:
@@ -276,6 +277,86 @@ patched RTL. The path through the new gates was not reported at SS in a
 session of its own corner, so its own slack is not given; no path through
 them is among the worst of either corner.
 
+Sign-off of T26Q
+----------------
+
+Before the run the slice's sign-off ran again on its GDS (``signoff run
+signoff/iopmp_slice.toml --release``, next section), and the pending list was
+removed. ``signoff run signoff/iopmp_eco.toml -j 8 --record`` then ran on
+T26Q in 34 minutes and passed:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 82 s
+   PASS  routing      6 of 6 items passed, 510 s
+   PASS  ir           2 of 2 items passed, 549 s
+   PASS  drc          3 of 3 items passed, 1971 s
+           note: the deck ran on 393 of the die's 1961 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   figures: ... synth_cells=17465 cell_area_um2=4306.6 wire_length_um=6.0301e+05 power_mw=232.66
+     setup_slack_ns=0.033756 hold_slack_ns=0.010205
+   SIGNOFF PASS iopmp_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The goals read 5 cells added, 1 removed, 0 resized, 0 moved and 25 nets
+rerouted (at most 30). With the slices' own run matched, the power counts
+each slice with its 28.13 mW, and the figure of 232.66 mW is within 0.01% of
+T26's; the static IR drop is 1.49% on VDD and 1.51% on VSS, within the
+top's 2%. The worst setup path at SS is T26's, into a source table clock gate
+(+33.76 ps), and the worst hold path at FF is T26's as well (+10.2 ps).
+
+The project's own checks passed on T26Q's top, each refusing its bad input:
+``scripts/flat_timing`` (setup +33.8 ps at SS and hold +7.8 ps at FF, flat,
+0 misses, insertion 543.3 ps at SS and 346.3 ps at FF, spread 79.0 ps and
+57.6 ps across the levels and 47.5 ps in a slice, slice inputs +16.5 ps late
+and outputs +14.7 ps), ``scripts/cell_checks`` (top hold buffers 4,594, 7.78%
+of cell area, SLVT 0%), ``scripts/scan_shift_sim`` with release 1.0's chains
+(a cut chain refused), ``scripts/xcheck`` on the patched RTL and ``make
+formal``.
+
+Flat timing now reports the worst paths through named pins in each corner's
+own session (``--through``). Through the new NAND2 that drives
+``u_range/page_crossing``, the worst setup path at SS runs from the burst
+length through the range adder's carry into bit 12, and keeps 75.2 ps; the
+worst hold path at FF starts at ``issue_addr[14]`` and keeps 115.4 ps:
+
+.. code-block:: text
+
+   Startpoint: u_arbiter/issue_len[3]$_DFF_P_
+   Endpoint: u_delay_line/g_step[1].held[5]$_DFF_P_
+        2    3.6   30.4   60.3 1141.0 v u_range/_599_/Y (OA22x2_ASAP7_75t_R)
+        1    5.5   77.2   44.2 1185.1 ^ u_range/page_nand/Y (NAND2x1_ASAP7_75t_L)
+        2   12.0   83.2   61.2 1246.3 ^ u_range/_767_/Y (AO21x2_ASAP7_75t_L)
+                               1306.2   data arrival time
+                               1381.5   data required time
+                                 75.2   slack (MET)
+
+Release runs
+------------
+
+``signoff run --release`` then ran at each configuration on the same
+databases. The slice's and the base top's ran at ``6378abf``, and no later
+commit changes a file that they read. The ECO's ran at ``101bca7`` into a
+folder of its own, so that the own checks and ``make handoff-eco`` could read
+the run above beside it:
+
+.. code-block:: text
+
+   SIGNOFF PASS iopmp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iopmp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS iopmp_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+They took 8, 32 and 36 minutes. The slice's record check passed 17 of 17
+figures and the top's 19 of 19. At release the mutant draws gave 30 of 30 and
+15 of 20 (control) at the slice, and 27 of 30 and 19 of 20 at the top and at
+the ECO. From T26Q and these runs, ``make handoff-eco`` built all 34 files of
+its list into ``build/handoff-eco``.
+
+What was not run: the clean ``make signoff`` of a commit with the ECO, from
+an empty build folder and without a hand step, and so its times by step. The
+ECO's DRC ran on the 393 windows that the deck sampled, as at every level.
+
 Before and after
 ----------------
 
@@ -284,31 +365,49 @@ Before and after
 
    * - Figure
      - T26 (release 1.0)
-     - T26P (release 1.1)
+     - T26P (first route)
+     - T26Q (release 1.1)
    * - Cells added, removed, resized, moved
      - 
      - 5, 1, 0, 0
-   * - Nets rerouted (``signoff`` figure)
+     - 5, 1, 0, 0
+   * - Nets routed by the ECO, and rerouted (``signoff`` figure)
      - 
-     - 23
+     - 22, 23
+     - 24, 25
    * - Setup slack, SS (top, flat)
+     - +33.8 ps, +33.8 ps
      - +33.8 ps, +33.8 ps
      - +33.8 ps, +33.8 ps
    * - Hold slack, FF (top, flat)
      - +10.2 ps, +7.8 ps
      - +10.2 ps, +7.8 ps
+     - +10.2 ps, +7.8 ps
+   * - Worst setup and hold through the new gates (flat)
+     - 
+     - not reported
+     - +75.2 ps (SS), +115.4 ps (FF)
    * - Hold buffers, share of top cell area
      - 7.78% (T25)
+     - 7.78%
      - 7.78%
    * - Cell area
      - 4,306.0 um2
      - 4,306.6 um2
+     - 4,306.6 um2
+   * - Power (TT, workload)
+     - 232.68 mW
+     - 7.6 mW (slices not counted)
+     - 232.66 mW
    * - Static IR drop, worst rail
      - 1.51% (T25)
-     - 0.60%, on the 7.6 mW of the top's own cells
+     - 0.60%, on the 7.6 mW
+     - 1.51%
    * - Router time
      - 76 min (every net)
      - 1 min 6 s (22 nets)
+     - 9 min 36 s in three rounds (22, 23 and 24 nets)
    * - Sign-off
      - SIGNOFF PASS, 29 checks
      - SIGNOFF FAIL: routing, drc, levels
+     - SIGNOFF PASS, 30 checks; release bars pass

@@ -31,46 +31,24 @@ mutant proofs. `make handoff` built every view from that run.
 
 Release 1.1 adds one functional change, made as an ECO on release 1.0's
 routed top: an INCR burst whose bytes lie in two 4 KB pages is denied with
-fault code 6 ([doc/interface.rst](doc/interface.rst), "Checked range"). It is
-not signed off yet. A rebuild of release 1.0 from a fresh clone of `97b8d90`
-(S11, T26) gave SIGNOFF PASS at both levels with T25's figures, and the ECO on
-T26's routed top (T26P, [runs/page_eco.rst](runs/page_eco.rst)) added five
-gates, removed one and routed 22 nets again in about a minute of the
-router's time, with every other wire held. Its sign-off run passed 26
-checks, among them equivalence with the patched RTL, slack, the frozen table
-and the goals, and failed three: `routing` and `drc` found 12 and 8 spacing
-markers on M3 between the new wires and held ones, and `levels` found the
-slice's GDS written again, by a slip of this run, after the slice's sign-off.
-All three stand in `signoff/pending`.
-Its flat timing, hold-buffer and SLVT shares, scan shift and four-state
-start-up checks pass. Neither `signoff run --release` nor `make handoff-eco`
-has been run for release 1.1.
+fault code 6 ([doc/interface.rst](doc/interface.rst), "Checked range"). Its
+sign-off passes on rebuilt databases, but the clean `make signoff` that the
+project asks of a release has not run yet, so release 1.1 is not signed off.
+A rebuild of release 1.0 from a fresh clone of `97b8d90` (S11, T26) gave
+SIGNOFF PASS at both levels with T25's figures. The ECO on T26's routed top
+(T26Q at `51c86f7`, [runs/page_eco.rst](runs/page_eco.rst)) added five gates,
+removed one and routed 24 nets again in three rounds with every other wire
+held. `signoff run` gave SIGNOFF PASS at `iopmp_eco` (30 checks, among them
+equivalence with the patched RTL, the frozen table against T26, routing and
+DRC), and `signoff run --release` passed at `iopmp_slice` and `iopmp` on S11
+and T26 (at `6378abf`) and at `iopmp_eco` on T26Q (at `101bca7`). The project's own checks pass on T26Q's
+top: flat timing at both corners in both modes with the clock targets and
+budgets, the hold-buffer and SLVT shares, scan shift, the four-state start-up
+check and the mutant proofs.
 
 Figures in the table are from S10 and T25 at `62a823a`; T26 repeated them
-exactly, and T26P kept them (setup +33.8 ps, hold +7.8 ps flat, hold buffers
-7.78%).
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Main clock | 937 ps, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | slice +13.2 ps setup, +7.8 ps hold (FF); top +33.8 ps setup, +10.2 ps hold (FF); flat +33.8 ps setup, +7.8 ps hold (FF); all extracted | S10, T25 |
-| Latency, request to response, no contention | at most 12 cycles | 11 cycles | bench `latency` |
-| Throughput | one check per cycle | 100.0000% over 10,240 cycles | bench `workload` |
-| Slice cells | 21,000 planned | 22,424 synthesized at `STAGES` = 4 | S10, `scripts/unit_cells` |
-| Spine cells | 17,600 planned (first 13,000) | 17,435 synthesized; 27,827 placed, with repeaters, the clock tree and 4,594 hold buffers | `scripts/unit_cells`, T25 `scripts/cell_checks` |
-| Slice starting utilization | 54%, 1.5:1, short edge on the spine | 54.00%, 157.680 x 105.840 um (16,688.9 um2 of 16,700), west edge 105.840 um | S10, `scripts/cell_checks` |
-| Top outline | from the slices, at most 191,000 um2 | 365.040 x 522.720 um (190,813.7 um2) | T25 |
-| Channels between slices | at most 12 um | 10.8 um | T25, `scripts/cell_checks` |
-| Insertion delay | at most 595 ps | 543.3 ps at SS, 346.3 ps at FF, largest over every sink, flat | T25, `scripts/flat_timing` |
-| Skew | 80 ps in a slice, 100 ps across levels | 47.5 ps in a slice at SS (21.3 ps at FF); across levels 79.0 ps at SS and 57.6 ps at FF; flat | T25, `scripts/flat_timing` |
-| Slice port budgets in all eight contexts | the slice's own budgets | all met: inputs +16.5 ps latest (SS) and +12.2 ps earliest (FF), outputs +14.7 ps (SS) and +21.5 ps (FF) | T25, `scripts/flat_timing` |
-| Clock slew | 60 ps at TT | slice 45.8 ps, top 36.0 ps | S10, T25 |
-| Hold buffers | under 10% of cell area | slice 2.19%, top 7.78%, flat 3.16% | T25, `scripts/cell_checks` |
-| SLVT share | at most 28% of cells | 0% | T25, `scripts/cell_checks` |
-| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.29%, top 1.51% | S10, T25 |
-| Mutants | 26 of 30, 14 of 20 | top 27/30 and 19/20, slice 30/30 and 15/20 at release; slice 19/20 with its port testbench; the survivors of a stage check flag and of an idle SRAM read proved to change no port | S10, T25, [runs/mutants.rst](runs/mutants.rst) |
-| RTL coverage | 90% of lines and branches | top 99.5% and 99.4%, slice 100% and 100% | S10, T25 |
-| DRC, LVS | no class of error beyond a stock block's | clean at both levels (DRC on the windows that `signoff` samples) | S10, T25 |
-| Scan | every chain shifts | every chain of the routed top and slices shifts; a cut chain is refused | T25, `scripts/scan_shift_sim` |
+exactly, and T26Q kept them (setup +33.8 ps, hold +10.2 ps at the top and
++7.8 ps flat, hold buffers 7.78%, IR drop 1.51%).
 
 The plan's cell counts compare with the synthesized netlists; the placed
 counts add repeaters, the clock trees and hold buffers, and are given apart.
@@ -90,16 +68,20 @@ per-context port budget table (T25), the hand-off views (`make handoff`, all
 (T25). For release 1.1: the page rule in the specification, the RTL, model and
 testbench patches (the page cases fail on release 1.0's RTL and pass on
 release 1.1's), the ECO's patch, placement and route scripts, its sign-off
-configuration with its frozen table and goals, and the review rows E1 to E5.
+configuration with its frozen table and goals, SIGNOFF PASS and the release
+bars at all three configurations on S11, T26 and T26Q, the own checks on
+T26Q's top, the hand-off views of release 1.1 (`make handoff-eco`), and the
+review rows E1 to E5.
 
 Open:
 
-- Release 1.1's route leaves 12 spacing markers on M3 (8 corner spacing and
-  4 end-of-line) between wires that it laid and wires that it held, beside
-  the source table. The router checks no corner or line end of the held
-  wiring, and three attempts to remove them did not converge
-  ([runs/page_eco.rst](runs/page_eco.rst)). Release 1.1 is not signed off
-  until they are gone, and the slice's sign-off and the ECO's are run again.
+- Release 1.1 has not had its clean `make signoff`. Its databases were
+  built from a fresh clone, but T26's final stage had its second route run by
+  hand to save the first route's stop, and the ECO, its sign-off, the release
+  runs and the own checks ran as separate commands in the same build, not
+  under `make signoff`. The review puts the clean run at 6 hours 35 minutes
+  to 7 hours 50 minutes in series ([doc/design_review.rst](doc/design_review.rst),
+  E4), and its times by step are not yet measured.
 - The base final stage's route that keeps untouched wires stopped on a scan
   pin without access in T22, T24, T24E and T25, and make then routes every
   net again, which adds over an hour. That stage stays as released so that
@@ -161,7 +143,7 @@ need SymbiYosys with z3 and abc).
 | `tb/`, `model/` | the top-level and slice testbenches, the reference model and the SRAM simulation model |
 | `constraints/` | SDC for each level, mode chosen by `SIGNOFF_MODE` |
 | `flow/` | the flow library: shared settings and the scan hooks in `flow/common`, one folder per level |
-| `signoff/`, `designs/` | sign-off configurations (release 1.1's in `signoff/iopmp_eco.toml`), the locked limits and the pending list |
+| `signoff/`, `designs/` | sign-off configurations (release 1.1's in `signoff/iopmp_eco.toml`) and the locked limits; a pending list stands there only while a miss is open |
 | `eco/` | release 1.1's patches to the RTL, the model and the testbench |
 | `doc/` | specification, plan, review table and integration notes (reStructuredText) |
 | `formal/` | the proof harnesses of two surviving mutants |
