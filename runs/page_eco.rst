@@ -356,6 +356,13 @@ its list into ``build/handoff-eco``.
 What was not run: the clean ``make signoff`` of a commit with the ECO, from
 an empty build folder and without a hand step, and so its times by step. The
 ECO's DRC ran on the 393 windows that the deck sampled, as at every level.
+From ``db3a9d1`` on, ``make signoff`` starts the ECO's sign-off as soon as
+its GDS exists, beside the base top's, and runs the scan, four-state, cell
+and formal checks beside both, so that only flat timing follows them. With
+the clean run of ``97b8d90`` (slice 39 minutes, top 3 hours 52 minutes, top
+sign-off 51 minutes) and the ECO's times here (stage 18 minutes, sign-off 34
+minutes, flat timing 9 minutes), that order should take about 5 hours 30
+minutes; this is an estimate, not a measurement.
 
 Before and after
 ----------------
