@@ -108,8 +108,9 @@ contexts, the hold-buffer and SLVT shares, the channels, the scan chains or
 the four-state start-up. The project's own scripts measure these, each in
 `make signoff`, and each is seen to refuse a bad input that it makes itself:
 `scripts/flat_timing` (flat timing at SS and FF in both modes, the clock
-arrival table with the sinks that set each spread, insertion, skew and the
-per-context port budget table), `scripts/cell_checks` (hold buffers, SLVT,
+arrival table with the sinks that set each spread, insertion, skew, the
+per-context port budget table, and the worst paths through pins that a change
+names), `scripts/cell_checks` (hold buffers, SLVT,
 channels, the slice's start), `scripts/scan_shift_sim` (every chain),
 `scripts/xcheck` (no unknown control output after each reset) and `make
 formal` (the proofs that two surviving control mutants change no port, which
