@@ -360,9 +360,12 @@ From ``db3a9d1`` on, ``make signoff`` starts the ECO's sign-off as soon as
 its GDS exists, beside the base top's, and runs the scan, four-state, cell
 and formal checks beside both, so that only flat timing follows them. With
 the clean run of ``97b8d90`` (slice 39 minutes, top 3 hours 52 minutes, top
-sign-off 51 minutes) and the ECO's times here (stage 18 minutes, sign-off 34
-minutes, flat timing 9 minutes), that order should take about 5 hours 30
-minutes; this is an estimate, not a measurement.
+sign-off 51 minutes) and the ECO's times here (stage 18 minutes, flat timing
+9 minutes), that order should take about 5 hours 45 minutes; this is an
+estimate, not a measurement. The two sign-off runs were tried side by side
+at ``3b0813a``, on T26 and on T26Q, started a minute apart with 7 and 6
+threads: both passed, in 43 and 49 minutes, with at most 33.7 GB of the
+machine's 47 GB in use.
 
 Before and after
 ----------------
