@@ -254,7 +254,7 @@ the goals:
    SIGNOFF FAIL iopmp_eco (not signed off): 26 passed; failed: routing, drc, levels
 
 The routing and DRC markers are the corners and line ends against held wires
-described above. The levels failure is a slip of this session: a command
+described above. The levels failure was a slip in the work: a command
 meant to run the ECO's final report and GDS by hand, taken from ``make -n``,
 also ran the final report and GDS of the slice and of the base top again,
 from the same databases, at 15:40. The slice's GDS then carried a new time
