@@ -140,8 +140,9 @@ the ECO's plan before work on it began.
      - high
      - The base final stage stays as released. The route fix is in the
        ECO's own route only.
-     - run S11/T26: the base top's ``record`` check; run T26Q: the frozen
-       check against that start
+     - run S11/T26: the base top's ``record`` check; runs T26Q and T27Q:
+       the frozen check against that start; run T27: databases equal to
+       T26's, GDS equal apart from its date fields
    * - E2
      - A route goal set from the patch alone misses by about 2.6 times,
        because the router reworks neighbours' wires (T18: 537 nets laid,
@@ -168,8 +169,8 @@ the ECO's plan before work on it began.
      - medium
      - The ECO starts as soon as the base top's GDS exists, beside the base
        top's sign-off, and its route never falls back to a full route.
-     - run S11/T26 and T26Q: times by step; the clean ``make signoff`` with
-       the ECO has not run yet
+     - run S12, T27 and T27Q, the clean ``make signoff`` with the ECO: 4 h
+       53 min, times by step in its record
    * - E5
      - Release 1.0 already allows a burst that ends on a page's last byte
        and gives fault 6 at the top of the space, so most directed cases

@@ -31,8 +31,11 @@ scan are release 1.0's, and so are the slice's GDS, LEF and Liberty views. In
 the top, five gates are added beside the range unit and one is removed, and
 24 nets are routed again (T26Q in the run table). ``make handoff-eco`` builds
 the top's views of release 1.1 into ``build/handoff-eco`` beside release
-1.0's slice views, with the flat timing reports of release 1.1's top. From
-T26Q, at ``101bca7``, it built all 34 files of its list.
+1.0's slice views, with the flat timing reports of release 1.1's top. S12,
+T27 and T27Q are the clean ``make signoff`` of release 1.1, commit
+``0927e90``, which gave SIGNOFF PASS at the slice, the base top and the ECO
+and passed every check of the project's own. From T27Q ``make handoff-eco``
+built all 34 files of its list.
 
 Hand-off views
 --------------

@@ -482,6 +482,39 @@ hold is not meaningful. Area is standard-cell area without macros.
      - 0 router markers against held wires; sign-off DRC, LVS and routing clean
      - 4,306.6
      - :doc:`page_eco`
+   * - S12
+     - slice
+     - ``0927e90``
+     - release 1.1: ``make signoff`` from a clean clone, GDS, SIGNOFF PASS with S11's figures; release bars pass
+     - +13.2
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 2,564.2
+     - :doc:`page_eco`
+   * - T27
+     - top
+     - ``0927e90``
+     - release 1.1: rebuild of release 1.0 in the same run, GDS, SIGNOFF PASS; databases equal T26's; release bars pass, ``record`` passes
+     - +33.8
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0 router markers; sign-off DRC, LVS and routing clean
+     - 4,306.0
+     - :doc:`page_eco`
+   * - T27Q
+     - top
+     - ``0927e90``
+     - release 1.1: the ECO on T27 in the same run, GDS, SIGNOFF PASS, ``record`` passes; databases equal T26Q's; release bars pass; every own check passes
+     - +33.8 (+33.8 flat)
+     - 0
+     - +10.2 (FF; +7.8 flat)
+     - 0
+     - 0 router markers against held wires; sign-off DRC, LVS and routing clean
+     - 4,306.6
+     - :doc:`page_eco`
    * - M1
      - both
      - ``e4d5e31``

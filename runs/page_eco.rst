@@ -1,11 +1,12 @@
-Release 1.1: the 4 KB page rule as an ECO (S11, T26, T26P)
-===========================================================
+Release 1.1: the 4 KB page rule as an ECO
+=========================================
 
 Release 1.1 denies an INCR burst whose bytes lie in two 4 KB pages with
 fault code 6. It is made as an ECO on release 1.0's routed top, so the slices
 and every other cell and wire of the top stay as integration holds them. This
 record covers the rebuild of release 1.0 (S11, T26), the ECO on T26's routed
-database (T26P), and their sign-off runs. None of the commits involved
+database (T26P and T26Q), their sign-off runs, and the clean ``make
+signoff`` of release 1.1 (S12, T27, T27Q). None of the commits involved
 changes a file that the base flow reads.
 
 The rebuild of release 1.0 (S11, T26)
@@ -353,19 +354,125 @@ figures and the top's 19 of 19. At release the mutant draws gave 30 of 30 and
 the ECO. From T26Q and these runs, ``make handoff-eco`` built all 34 files of
 its list into ``build/handoff-eco``.
 
-What was not run: the clean ``make signoff`` of a commit with the ECO, from
-an empty build folder and without a hand step, and so its times by step. The
-ECO's DRC ran on the 393 windows that the deck sampled, as at every level.
-From ``db3a9d1`` on, ``make signoff`` starts the ECO's sign-off as soon as
-its GDS exists, beside the base top's, and runs the scan, four-state, cell
-and formal checks beside both, so that only flat timing follows them. With
-the clean run of ``97b8d90`` (slice 39 minutes, top 3 hours 52 minutes, top
-sign-off 51 minutes) and the ECO's times here (stage 18 minutes, flat timing
-9 minutes), that order should take about 5 hours 45 minutes; this is an
-estimate, not a measurement. The two sign-off runs were tried side by side
-at ``3b0813a``, on T26 and on T26Q, started a minute apart with 7 and 6
-threads: both passed, in 43 and 49 minutes, with at most 33.7 GB of the
-machine's 47 GB in use.
+The ECO's DRC ran on the 393 windows that the deck sampled, as at every
+level.
+
+Clean run of release 1.1 (S12, T27, T27Q)
+-----------------------------------------
+
+``make signoff`` ran from a fresh clone of ``0927e90`` with an empty build
+folder and ``RECORD=0``, with no step by hand. It ended in 4 hours 53
+minutes:
+
+.. code-block:: text
+
+   == slice: make gds-slice NUM_CORES=8 (21:18)
+   == top: make views-slice gds-top NUM_CORES=8 (21:42)
+   SIGNOFF PASS iopmp_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   == signoff-iopmp: signoff run signoff/iopmp.toml -j 7  (00:42)
+   == eco: make eco-gds NUM_CORES=6 (00:42)
+   == signoff-iopmp_eco: signoff run signoff/iopmp_eco.toml -j 6  (01:03)
+   == scan: make scan-slice scan-top scan-eco (01:03)
+   SIGNOFF PASS iopmp: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS iopmp_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   == flat-timing: scripts/flat_timing ... --through u_range/page_nand/Y --out build/signoff-own/flat (01:58)
+   flat_timing: PASS, 0 misses
+   flat_timing: bad case refused, on the clock of u_slice_2, on the setup into u_slice_7 and on its check_valid budget
+   make signoff: every level and every own check passed
+
+The lock check is not applicable in a clone, since the locked limits do not
+stand beside it. The times by step were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - Time
+   * - slice to GDS (route 16.8 minutes)
+     - 21:18
+     - 24 min
+   * - slice sign-off, beside the top
+     - 21:42
+     - 10 min
+   * - top to GDS
+     - 21:42
+     - 3 h 00 min
+   * - of which the route
+     - 21:53
+     - 55.5 min
+   * - of which the final stage's kept-wire route, stopped on DRT-1231
+     - 22:49
+     - 42.9 min
+   * - of which the final stage again, every net routed
+     - 23:32
+     - 66.2 min
+   * - top sign-off, beside the ECO
+     - 00:42
+     - 41 min
+   * - ECO stage, from the copy of T27's database to the GDS
+     - 00:42
+     - 21 min
+   * - ECO sign-off
+     - 01:03
+     - 55 min
+   * - scan, four-state, cell checks and formal, beside both sign-offs
+     - 01:03
+     - 16 min
+   * - flat timing and its bad case
+     - 01:58
+     - 13 min
+   * - whole run
+     - 21:18
+     - 4 h 53 min
+
+The estimate of 5 hours 45 minutes held with room to spare, because the
+slice took 24 minutes where S11 took 37 and the top's final stage stopped
+and routed again in 1 hour 49 minutes where T26's estimate had 2 hours 8.
+
+The run repeated release 1.0 and T26Q exactly. The top's routed database
+after the final stage (``6_final.odb``) and the route before it
+(``5_route.odb``) have the same SHA-1 as T26's, and the ECO's
+``6_final.odb`` and placed DEF the same SHA-1 as T26Q's. The GDS files differ
+from T26's and T26Q's only in the date fields of their library and structure
+records: read record by record with those fields blanked, the top's 10,327,257
+records, the ECO's 10,329,509 and the slice's 4,023,414 are the same, while
+the base top's GDS against the ECO's is not. This comparison was run by hand
+on the files and is not a script of the project. The final stage stopped on
+the same scan enable pin as in T22 to T26 after passes of 2,501 and 967
+markers, and its route of every net gave 8,384, 1,301, 920, 11, 3, 2, 2 and 0
+markers by pass, as in T26. The ECO routed 22, 23 and 24 nets in three rounds
+with 1, 1 and 0 markers against held nets, as in T26Q.
+
+The sign-off figures equal those of S11, T26 and T26Q: setup +13.2 ps and
+hold +7.8 ps at the slice, setup +33.8 ps and hold +10.2 ps at the top and
+the ECO, power 28.13, 232.68 and 232.66 mW. The ECO's ``record`` check read
+the figures of T26Q in ``runs/signoff.csv`` and passed 19 of 19. Mutants and
+coverage on the full draws gave 30 of 30 and 19 of 20 at the slice, 27 of 30
+and 19 of 20 at the top and at the ECO, and 99.5% of lines and 99.4% of
+branches at the top and the ECO. The own checks gave the figures of T26Q:
+flat setup +33.8 ps at SS and hold +7.8 ps at FF, insertion 543.3 ps at SS,
+spread 79.0 ps across the levels and 47.5 ps in a slice, slice inputs
++16.5 ps and outputs +14.7 ps at SS, the top's 4,594 hold buffers at 7.78%
+of its cell area, SLVT 0%, and through ``u_range/page_nand`` +75.2 ps of
+setup at SS and +115.4 ps of hold at FF.
+
+``signoff run --release`` ran in the clone on the same databases, each into
+a folder of its own, the slice's during the run and the others after it:
+
+.. code-block:: text
+
+   SIGNOFF PASS iopmp_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iopmp: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS iopmp_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The slice's took 15 minutes at 4 threads beside the top's layout, and its
+draw gave 30 of 30 and 15 of 20 (control), as in S11. The base top's took 1 hour
+25 minutes at 4 threads beside the ECO's sign-off and flat timing, and the
+ECO's 39 minutes at 9 threads. Both passed the ``record`` check, 19 of 19,
+and both draws gave 27 of 30 and 19 of 20 (control), as in T26 and T26Q.
+``make handoff-eco`` then built all 34 files of its list from T27Q in 4
+minutes.
 
 Before and after
 ----------------

@@ -29,26 +29,28 @@ and every slice port budget met in all eight contexts, the hold-buffer and
 SLVT shares, the scan shift simulation, the four-state start-up check and the
 mutant proofs. `make handoff` built every view from that run.
 
-Release 1.1 adds one functional change, made as an ECO on release 1.0's
-routed top: an INCR burst whose bytes lie in two 4 KB pages is denied with
-fault code 6 ([doc/interface.rst](doc/interface.rst), "Checked range"). Its
-sign-off passes on rebuilt databases, but the clean `make signoff` that the
-project asks of a release has not run yet, so release 1.1 is not signed off.
-A rebuild of release 1.0 from a fresh clone of `97b8d90` (S11, T26) gave
-SIGNOFF PASS at both levels with T25's figures. The ECO on T26's routed top
-(T26Q at `51c86f7`, [runs/page_eco.rst](runs/page_eco.rst)) added five gates,
-removed one and routed 24 nets again in three rounds with every other wire
-held. `signoff run` gave SIGNOFF PASS at `iopmp_eco` (30 checks, among them
-equivalence with the patched RTL, the frozen table against T26, routing and
-DRC), and `signoff run --release` passed at `iopmp_slice` and `iopmp` on S11
-and T26 (at `6378abf`) and at `iopmp_eco` on T26Q (at `101bca7`). The project's own checks pass on T26Q's
-top: flat timing at both corners in both modes with the clock targets and
-budgets, the hold-buffer and SLVT shares, scan shift, the four-state start-up
-check and the mutant proofs.
+Release 1.1 is commit `0927e90`, and it is signed off. It adds one
+functional change, made as an ECO on release 1.0's routed top: an INCR burst
+whose bytes lie in two 4 KB pages is denied with fault code 6
+([doc/interface.rst](doc/interface.rst), "Checked range"). A clean `make
+signoff` of that commit (S12, T27, T27Q in
+[runs/page_eco.rst](runs/page_eco.rst)) rebuilt release 1.0's slice and top
+from a fresh clone, ran the ECO on the routed top, and ended in 4 hours 53
+minutes with "every level and every own check passed". `signoff run` gave
+SIGNOFF PASS at `iopmp_slice`, `iopmp` and `iopmp_eco`, the last with its
+frozen table against the rebuilt top, its goals and its `record` check. The
+rebuilt top's databases equal T26's, and its GDS differs from T26's only in
+its date fields. The ECO added five gates, removed one and routed 24 nets
+again in three rounds with every other wire held. `signoff run --release` passed at all three
+configurations on the same databases, and `make handoff-eco` built all 34
+files of its list from T27Q. The
+project's own checks passed on the ECO's top: flat timing at both corners in
+both modes with the clock targets and budgets, the hold-buffer and SLVT
+shares, scan shift, the four-state start-up check and the mutant proofs.
 
-Figures in the table are from S10 and T25 at `62a823a`; T26 repeated them
-exactly, and T26Q kept them (setup +33.8 ps, hold +10.2 ps at the top and
-+7.8 ps flat, hold buffers 7.78%, IR drop 1.51%).
+Figures in the table are from S10 and T25 at `62a823a`; T26 and T27 repeated
+them exactly, and T26Q and T27Q kept them (setup +33.8 ps, hold +10.2 ps at
+the top and +7.8 ps flat, hold buffers 7.78%, IR drop 1.51%).
 
 The plan's cell counts compare with the synthesized netlists; the placed
 counts add repeaters, the clock trees and hold buffers, and are given apart.
@@ -70,21 +72,15 @@ testbench patches (the page cases fail on release 1.0's RTL and pass on
 release 1.1's), the ECO's patch, placement and route scripts, its sign-off
 configuration with its frozen table and goals, SIGNOFF PASS and the release
 bars at all three configurations on S11, T26 and T26Q, the own checks on
-T26Q's top, the hand-off views of release 1.1 (`make handoff-eco`), and the
-review rows E1 to E5.
+T26Q's top, the hand-off views of release 1.1 (`make handoff-eco`), the
+review rows E1 to E5, and the clean `make signoff` of release 1.1 with its
+times by step (S12, T27, T27Q).
 
 Open:
 
-- Release 1.1 has not had its clean `make signoff`. Its databases were
-  built from a fresh clone, but T26's final stage had its second route run by
-  hand to save the first route's stop, and the ECO, its sign-off, the release
-  runs and the own checks ran as separate commands in the same build, not
-  under `make signoff`. The review puts the clean run at 6 hours 35 minutes
-  to 7 hours 50 minutes in series ([doc/design_review.rst](doc/design_review.rst),
-  E4), and its times by step are not yet measured.
 - The base final stage's route that keeps untouched wires stopped on a scan
-  pin without access in T22, T24, T24E and T25, and make then routes every
-  net again, which adds over an hour. That stage stays as released so that
+  pin without access in T22, T24, T24E, T25 and T27, and make then routes
+  every net again, which cost 43 minutes and a route of 66 minutes in T27. That stage stays as released so that
   make rebuilds release 1.0; the ECO's route holds every untouched wire
   instead. The cause inside the router is not found.
 - The slice's draw at release counts the top-level testbench alone, which
