@@ -31,7 +31,7 @@ COMMON = $(ROOT)/flow/common/platform.mk $(ROOT)/flow/common/parasitics.tcl $(RO
 SCAN_SWAP = $(ROOT)/flow/common/scan_swap.tcl
 SCAN_STITCH = $(ROOT)/flow/common/scan_stitch.tcl
 
-.PHONY: ci signoff formal picture eco-src eco-synth eco-gds scan-eco handoff-eco synth-slice place-slice ci-place check-floorplan check-floorplan-bad cts-slice grt-slice route-slice gds-slice \
+.PHONY: ci signoff formal picture synth-slice place-slice ci-place check-floorplan check-floorplan-bad cts-slice grt-slice route-slice gds-slice \
   views-slice synth-top place-top cts-top grt-top route-top gds-top scan-place scan-slice scan-top FORCE
 
 # a key file changes only with the content of the stage's inputs, so a stage reruns on content and never on dates
@@ -276,68 +276,5 @@ picture: $(TOP_KEYS)/final.done
 	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(TOP_DIR)/results/6_picture.def $(SLICE_DIR)/results/6_picture.def $(ROOT)/runs/iopmp_layout.png \
 	  $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
 	  $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/fakeram7_64x256.lef $(SLICE_DIR)/views/iopmp_slice.lef
-# release 1.1 adds the 4 KB page rule as an ECO; the frozen sources are patched in a copy
-ECO_SRC = $(ROOT)/build/eco/src
-eco-src:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ROOT)/rtl $(ROOT)/model $(ROOT)/tb $(ECO_SRC)/
-	cd $(ECO_SRC) && for patch in $(sort $(wildcard $(ROOT)/eco/*.patch)); do patch -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 
-# the patched top is synthesized again for the equivalence proof only; the layout is release 1.0's, patched
-ECO_DIR = $(BUILD)/iopmp_eco
-ECO_KEYS = $(ECO_DIR)/keys
-ECO_TOP_SOURCES = $(patsubst $(ROOT)/rtl/%,$(ECO_SRC)/rtl/%,$(TOP_SOURCES))
-ECO_TOP = $(ORFS) FLOW_VARIANT=eco WORK_HOME=$(ECO_DIR) RESULTS_DIR=$(ECO_DIR)/results LOG_DIR=$(ECO_DIR)/logs \
-  REPORTS_DIR=$(ECO_DIR)/reports OBJECTS_DIR=$(ECO_DIR)/objects VIEWS_DIR=$(ECO_DIR)/views \
-  DESIGN_CONFIG=$(ROOT)/flow/iopmp/config.mk VERILOG_FILES='$(ECO_TOP_SOURCES)' \
-  SLICE_VIEWS=$(SLICE_DIR)/views SLICE_GDS=$(SLICE_DIR)/results/6_final.gds ECO_DONT_USE='$(DONT_USE)'
-
-$(ECO_KEYS)/synth.key: $(TOP_KEYS)/synth.key FORCE
-	$(call stage_key,$< $(sort $(wildcard $(ROOT)/eco/*.patch)))
-
-$(ECO_KEYS)/final.key: $(TOP_KEYS)/final.key $(ECO_KEYS)/synth.key FORCE
-	$(call stage_key,$(TOP_KEYS)/final.key $(ECO_KEYS)/synth.key $(addprefix $(ROOT)/flow/iopmp/,page_eco.tcl page_patch.tcl eco_route.tcl eco_route_check.tcl))
-
-$(ECO_KEYS)/synth.done: $(ECO_KEYS)/synth.key $(TOP_KEYS)/synth.done
-	$(MAKE) --no-print-directory eco-src
-	$(ECO_TOP) do-yosys-canonicalize do-yosys do-1_synth
-	touch $@
-
-# the patch, its placement and repair on the routed top, then its route with every other wire held; a held net that the
-# router's check finds in a marker with a routed one joins the routed nets in the next round, up to four rounds
-$(ECO_KEYS)/final.done: $(ECO_KEYS)/final.key $(ECO_KEYS)/synth.done $(TOP_KEYS)/final.done
-	mkdir -p $(ECO_DIR)/results
-	cp $(TOP_DIR)/results/6_final.odb $(ECO_DIR)/results/eco_start.odb
-	cp $(TOP_DIR)/results/6_final.sdc $(ECO_DIR)/results/eco_start.sdc
-	cp $(TOP_DIR)/results/6_final.spef $(ECO_DIR)/results/eco_start.spef
-	cp $(TOP_DIR)/results/6_final.sdc $(ECO_DIR)/results/5_route.sdc
-	$(ECO_TOP) run RUN_SCRIPT=$(ROOT)/flow/iopmp/page_eco.tcl RUN_LOG_NAME_STEM=6_eco_patch
-	rm -f $(ECO_DIR)/results/6_1_fill.odb $(ECO_DIR)/results/eco_route_nets_*.txt $(ECO_DIR)/logs/6_eco_route_*.log
-	cp $(ECO_DIR)/results/eco_changed_nets.txt $(ECO_DIR)/results/eco_route_nets_1.txt
-	for round in 1 2 3 4; do \
-	  $(ECO_TOP) run RUN_SCRIPT=$(ROOT)/flow/iopmp/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$round \
-	    ECO_ROUTE_DEF=eco_placed.def ECO_ROUTE_NETS=eco_route_nets_$$round.txt ECO_ROUTE_ROUND=$$round \
-	    ECO_ROUTE_DB=eco_routed_$$round.odb || exit 1; \
-	  $(ECO_TOP) run RUN_SCRIPT=$(ROOT)/flow/iopmp/eco_route_check.tcl RUN_LOG_NAME_STEM=6_eco_route_check_$$round \
-	    ECO_ROUTE_DB=eco_routed_$$round.odb ECO_ROUTE_NETS=eco_route_nets_$$round.txt ECO_ROUTE_ROUND=$$round ECO_ROUTE_ROUNDS=4 \
-	    ECO_ROUTE_NEXT=eco_route_nets_$$((round + 1)).txt ECO_ROUTE_FINAL=6_1_fill.odb || exit 1; \
-	  test -f $(ECO_DIR)/results/6_1_fill.odb && break; \
-	done
-	$(ECO_TOP) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	touch $@
-
-eco-synth: $(ECO_KEYS)/synth.done
-
-# hand-off views of release 1.1: its top with release 1.0's slice
-handoff-eco:
-	$(MAKE) --no-print-directory handoff TOP_DIR=$(ECO_DIR) HANDOFF_DIR=$(ROOT)/build/handoff-eco
-
-# the patch adds no flop, so the chains are release 1.0's
-scan-eco: $(ECO_KEYS)/final.done
-	@mkdir -p $(SCAN_WORK)
-	$(call scan_shift,$(ECO_DIR)/results/6_final.odb $(TOP_DIR)/results/scan_chains.txt \
-	  --block $(SLICE_DIR)/results/6_final.odb $(SLICE_DIR)/results/scan_chains.txt,eco)
-
-eco-gds: $(ECO_KEYS)/final.done
 include $(ROOT)/flow/handoff.mk

@@ -29,9 +29,10 @@ burst that passes the top of the address space. Nothing else changes at the
 ports: the port list, pin plan, latency, throughput, ordering, resets and
 scan are release 1.0's, and so are the slice's GDS, LEF and Liberty views. In
 the top, five gates are added beside the range unit and one is removed, and
-24 nets are routed again (T26Q in the run table). ``make handoff-eco`` builds
-the top's views of release 1.1 into ``build/handoff-eco`` beside release
-1.0's slice views, with the flat timing reports of release 1.1's top. S12,
+24 nets are routed again (T26Q in the run table). ``make handoff-eco`` at
+commit ``0927e90`` builds the top's views of release 1.1 into
+``build/handoff-eco`` beside release 1.0's slice views, with the flat timing
+reports of release 1.1's top. S12,
 T27 and T27Q are the clean ``make signoff`` of release 1.1, commit
 ``0927e90``, which gave SIGNOFF PASS at the slice, the base top and the ECO
 and passed every check of the project's own. From T27Q ``make handoff-eco``
@@ -324,6 +325,15 @@ so glitch power is left out.
    * - spine cells, of which 3.45 mW in the clock network
      - 7.62 mW
      - T25
+
+The figures above count each SRAM twice. The SRAM's view charges 1.345 pJ
+on each clock edge and 0.13 mW of leakage, 3.0 mW at 1,067 MHz on the
+workload, which is the specification's 3 mW a SRAM at full load. The slice's
+limits of releases 1.0 and 1.1 added a further 3 mW to each SRAM, so those
+releases counted 6 mW a SRAM. Their power is therefore 12 mW too high in
+each slice and 96 mW in the block, and their IR drop was taken at that load.
+The limits now take each SRAM's power from its view alone, and the figures
+of later runs are on that basis.
 
 The supply enters on the M9 straps, 17 for ``VDD`` and 17 for ``VSS``, each
 1.6 um wide, at a 21.6 um pitch over the whole height of the block. The chip

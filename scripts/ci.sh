@@ -6,12 +6,8 @@ logs=build/ci
 rm -rf "$logs"
 mkdir -p "$logs"
 
-# function checks of both levels and of release 1.1's patched top, beside the slice flow
-make eco-src > "$logs/eco-src.log" 2>&1 || { echo "the release 1.1 patches do not apply"; cat "$logs/eco-src.log"; exit 1; }
-signoff run signoff/iopmp_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-eco -j 4 \
-  > "$logs/eco-function.log" 2>&1 &
-eco_function=$!
-signoff run signoff/iopmp_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-slice -j 4 \
+# function checks of both levels, beside the slice flow
+signoff run signoff/iopmp_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-slice -j 5 \
   > "$logs/slice-function.log" 2>&1 &
 slice_function=$!
 signoff run signoff/iopmp.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-top -j 5 \
@@ -30,7 +26,7 @@ fi
 flow=0
 make ci-place > "$logs/flow.log" 2>&1 || flow=1
 if [ $flow -eq 0 ]; then
-  make check-floorplan check-floorplan-bad scan-place synth-top eco-synth >> "$logs/flow.log" 2>&1 || flow=1
+  make check-floorplan check-floorplan-bad scan-place synth-top >> "$logs/flow.log" 2>&1 || flow=1
 fi
 
 # constraints of every level before routing
@@ -40,8 +36,6 @@ if [ $flow -eq 0 ]; then
     --out build/signoff/ci-slice-early -j 4 > "$logs/slice-early.log" 2>&1 || early=1
   signoff run signoff/iopmp.toml --early build/flow/iopmp/results/1_2_yosys.v \
     --out build/signoff/ci-top-early -j 4 > "$logs/top-early.log" 2>&1 || early=1
-  signoff run signoff/iopmp_eco.toml --early build/flow/iopmp_eco/results/1_2_yosys.v \
-    --out build/signoff/ci-eco-early -j 4 > "$logs/eco-early.log" 2>&1 || early=1
 else
   early=1
 fi
@@ -50,8 +44,6 @@ wait $slice_function
 slice_status=$?
 wait $top_function
 top_status=$?
-wait $eco_function
-eco_status=$?
 
 for log in "$logs"/*-function.log "$logs"/*-early.log; do
   [ -f "$log" ] && { echo "== $log"; grep -E "^(PASS|FAIL|OPEN|SIGNOFF)|^ +fail" "$log"; }
@@ -66,7 +58,6 @@ status=0
 [ $xcheck -eq 0 ] || { echo "four-state start-up check failed"; status=1; }
 [ $slice_status -eq 0 ] || { echo "slice function checks failed"; status=1; }
 [ $top_status -eq 0 ] || { echo "top function checks failed"; status=1; }
-[ $eco_status -eq 0 ] || { echo "release 1.1 function checks failed"; status=1; }
 [ $flow -eq 0 ] || { echo "flow through placement failed; see $logs/flow.log"; tail -30 "$logs/flow.log"; status=1; }
 [ $early -eq 0 ] || { echo "early sign-off failed"; status=1; }
 exit $status

@@ -56,31 +56,18 @@ grep -q "^SIGNOFF PASS" "$logs/signoff-iopmp_slice.log" || status=1
 if [ ! -f build/flow/iopmp/results/6_final.gds ]; then
   exit 1
 fi
-# release 1.1's ECO on the routed top, beside the sign-off of release 1.0's top; no second make runs meanwhile,
-# since two makes would write the same stage keys at once
-echo "== signoff-iopmp: signoff run signoff/iopmp.toml -j 7 ${record[*]} ($(date +%H:%M))"
-signoff run signoff/iopmp.toml -j 7 "${record[@]}" > "$logs/signoff-iopmp.log" 2>&1 &
+# the top's sign-off, and beside it the checks that read no sign-off output
+echo "== signoff-iopmp: signoff run signoff/iopmp.toml -j 8 ${record[*]} ($(date +%H:%M))"
+signoff run signoff/iopmp.toml -j 8 "${record[@]}" > "$logs/signoff-iopmp.log" 2>&1 &
 top_signoff=$!
-if ! step eco make eco-gds NUM_CORES=6; then
-  wait $top_signoff
-  grep -h "^SIGNOFF" "$logs/signoff-iopmp.log"
-  exit 1
-fi
-grep -h "FLW-09[6-9]" "$logs/eco.log"
+step scan make scan-slice scan-top
 
-# the ECO's sign-off starts as soon as its GDS exists, and the checks that read no sign-off output run beside it
-echo "== signoff-iopmp_eco: signoff run signoff/iopmp_eco.toml -j 6 ${record[*]} ($(date +%H:%M))"
-signoff run signoff/iopmp_eco.toml -j 6 "${record[@]}" > "$logs/signoff-iopmp_eco.log" 2>&1 &
-eco_signoff=$!
-step scan make scan-slice scan-top scan-eco
-
-# the project's own checks on release 1.1's top, each with its bad input; release 1.0's top passed them in its
-# own clean run, and its layout is rebuilt unchanged
-step xcheck scripts/xcheck --design designs/iopmp_eco.json --work build/signoff-own/xcheck
-refuse xcheck-bad scripts/xcheck --design designs/iopmp_eco.json --work build/signoff-own/xcheck-bad --bad
-step cell-checks scripts/cell_checks --slice build/flow/iopmp_slice/results --top build/flow/iopmp_eco/results \
+# the project's own checks, each with its bad input
+step xcheck scripts/xcheck --work build/signoff-own/xcheck
+refuse xcheck-bad scripts/xcheck --work build/signoff-own/xcheck-bad --bad
+step cell-checks scripts/cell_checks --slice build/flow/iopmp_slice/results --top build/flow/iopmp/results \
   --work build/signoff-own/cells
-step cell-checks-bad scripts/cell_checks --slice build/flow/iopmp_slice/results --top build/flow/iopmp_eco/results \
+step cell-checks-bad scripts/cell_checks --slice build/flow/iopmp_slice/results --top build/flow/iopmp/results \
   --work build/signoff-own/cells-bad --bad
 step formal make formal
 
@@ -88,15 +75,11 @@ wait $top_signoff
 echo "== signoff-iopmp ended ($(date +%H:%M))"
 grep -h "^SIGNOFF" "$logs/signoff-iopmp.log"
 grep -q "^SIGNOFF PASS" "$logs/signoff-iopmp.log" || status=1
-wait $eco_signoff
-echo "== signoff-iopmp_eco ended ($(date +%H:%M))"
-grep -h "^SIGNOFF" "$logs/signoff-iopmp_eco.log"
-grep -q "^SIGNOFF PASS" "$logs/signoff-iopmp_eco.log" || status=1
 
-# flat timing reads the ECO's sign-off output
-step flat-timing scripts/flat_timing --top build/signoff/iopmp_eco --slice build/signoff/iopmp_slice \
-  --through u_range/page_nand/Y --out build/signoff-own/flat
-step flat-timing-bad scripts/flat_timing --top build/signoff/iopmp_eco --slice build/signoff/iopmp_slice \
+# flat timing reads both levels' sign-off output
+step flat-timing scripts/flat_timing --top build/signoff/iopmp --slice build/signoff/iopmp_slice \
+  --out build/signoff-own/flat
+step flat-timing-bad scripts/flat_timing --top build/signoff/iopmp --slice build/signoff/iopmp_slice \
   --out build/signoff-own/flat-bad --bad
 
 if [ $status -eq 0 ]; then

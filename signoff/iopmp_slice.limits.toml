@@ -9,9 +9,6 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power]
-macro_mw = { fakeram7_64x256 = 3.0 }
-
 [[timing.clock]]
 name = "clk"
 modes = ["func"]

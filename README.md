@@ -18,71 +18,69 @@ four pair taps (red).
 
 ## Status
 
-Release 1.0 is commit `62a823a`, and it is the signed-off release. A clean
-`RECORD=1 make signoff` of that commit (slice S10, top T25) built both levels
-from a fresh clone to GDS in 4 hours 33 minutes and ended with "every level
-and every own check passed" ([runs/make_signoff.rst](runs/make_signoff.rst)).
-`signoff run` gave SIGNOFF PASS at `iopmp_slice` and at `iopmp`, and `signoff
-run --release` passed at both levels on the same databases. The project's own
-checks passed: flat timing at SS and FF in both modes with the clock targets
-and every slice port budget met in all eight contexts, the hold-buffer and
-SLVT shares, the scan shift simulation, the four-state start-up check and the
-mutant proofs. `make handoff` built every view from that run.
+| Release | Commit | What it is | Figures | Rebuild |
+|---|---|---|---|---|
+| 1.0 | `62a823a` | first layout, signed off | slice S10, top T25 ([runs/make_signoff.rst](runs/make_signoff.rst)) | `make signoff` at `62a823a` |
+| 1.1 | `0927e90` | release 1.0 with the 4 KB page rule added by an ECO on the routed top, signed off | S12, T27, T27Q ([runs/page_eco.rst](runs/page_eco.rst)) | `make signoff` at `0927e90` |
+| 2.0 | main, not released | a new layout of release 1.1's function that gives back the top's hold-buffer area and cell power and carries spare cells | not yet measured | `make signoff` on main |
 
-Release 1.1 is commit `0927e90`, and it is signed off. It adds one
-functional change, made as an ECO on release 1.0's routed top: an INCR burst
-whose bytes lie in two 4 KB pages is denied with fault code 6
-([doc/interface.rst](doc/interface.rst), "Checked range"). A clean `make
-signoff` of that commit (S12, T27, T27Q in
-[runs/page_eco.rst](runs/page_eco.rst)) rebuilt release 1.0's slice and top
-from a fresh clone, ran the ECO on the routed top, and ended in 4 hours 53
-minutes with "every level and every own check passed". `signoff run` gave
-SIGNOFF PASS at `iopmp_slice`, `iopmp` and `iopmp_eco`, the last with its
-frozen table against the rebuilt top, its goals and its `record` check. The
-rebuilt top's databases equal T26's, and its GDS differs from T26's only in
-its date fields. The ECO added five gates, removed one and routed 24 nets
-again in three rounds with every other wire held. `signoff run --release` passed at all three
-configurations on the same databases, and `make handoff-eco` built all 34
-files of its list from T27Q. The
-project's own checks passed on the ECO's top: flat timing at both corners in
-both modes with the clock targets and budgets, the hold-buffer and SLVT
-shares, scan shift, the four-state start-up check and the mutant proofs.
+Release 1.1 is what integration holds. A clean `make signoff` of `62a823a`
+built both levels from a fresh clone to GDS in 4 hours 33 minutes and ended
+with "every level and every own check passed", with SIGNOFF PASS at
+`iopmp_slice` and `iopmp` and the release bars passed at both. A clean `make
+signoff` of `0927e90` rebuilt release 1.0's databases unchanged, ran the ECO
+on the routed top, and ended in 4 hours 53 minutes with SIGNOFF PASS at
+`iopmp_slice`, `iopmp` and the ECO's own configuration, which main no longer
+carries. The release bars passed at all three, and `make handoff-eco` at that
+commit builds release 1.1's views.
 
-Figures in the table are from S10 and T25 at `62a823a`; T26 and T27 repeated
-them exactly, and T26Q and T27Q kept them (setup +33.8 ps, hold +10.2 ps at
-the top and +7.8 ps flat, hold buffers 7.78%, IR drop 1.51%).
+Main now carries the page rule in its RTL (`rtl/iopmp_range.sv`), model and
+testbench, as release 1.1's patches made them, and the testbench and model
+are frozen for release 2.0. The slice's limits no longer add 3 mW to each
+SRAM on top of the 3.0 mW that its view already gives at full load on the
+workload, so releases 1.0 and 1.1 counted 6 mW a SRAM, and their power and
+IR figures are 12 mW too high in each slice and 96 mW in the block
+([doc/integration.rst](doc/integration.rst)). The figures in the table below
+are release 1.0's (S10 and T25 at `62a823a`), measured under the old limits;
+release 1.1 kept them (setup +33.8 ps, hold +10.2 ps at the top and +7.8 ps
+flat, hold buffers 7.78%, IR drop 1.51%).
 
 The plan's cell counts compare with the synthesized netlists; the placed
 counts add repeaters, the clock trees and hold buffers, and are given apart.
 
-Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`)
-with its cell table by unit and the port budgets from the placed contexts, the
-review table (`doc/design_review.rst`), the reference model, the RTL at full
-size, the top-level testbench with all sixteen items passing, the slice's port
-testbench, mutants and coverage at both levels in CI, the proofs that two
-surviving control mutants change no port (`make formal`,
-[runs/mutants.rst](runs/mutants.rst)), scan insertion at both levels with the
-scan shift simulation, the four-state start-up check, both levels' flows to
-GDS from a clean clone with SIGNOFF PASS at each level and at release (S10,
-T25), flat timing with the clock targets met at both corners and the
-per-context port budget table (T25), the hand-off views (`make handoff`, all
-34 files of its list built from T25 in its clean clone), the integration notes and the pin plan
-(T25). For release 1.1: the page rule in the specification, the RTL, model and
-testbench patches (the page cases fail on release 1.0's RTL and pass on
-release 1.1's), the ECO's patch, placement and route scripts, its sign-off
-configuration with its frozen table and goals, SIGNOFF PASS and the release
-bars at all three configurations on S11, T26 and T26Q, the own checks on
-T26Q's top, the hand-off views of release 1.1 (`make handoff-eco`), the
-review rows E1 to E5, and the clean `make signoff` of release 1.1 with its
-times by step (S12, T27, T27Q).
+Closed for releases 1.0 and 1.1: the specification (`doc/interface.rst`),
+the plan (`doc/plan.rst`) with its cell table by unit and the port budgets
+from the placed contexts, the review table (`doc/design_review.rst`), the
+reference model, the RTL at full size, the top-level testbench with all
+sixteen items passing, the slice's port testbench, mutants and coverage at
+both levels in CI, the proofs that two surviving control mutants change no
+port (`make formal`, [runs/mutants.rst](runs/mutants.rst)), scan insertion at
+both levels with the scan shift simulation, the four-state start-up check,
+both levels' flows to GDS from a clean clone with SIGNOFF PASS at each level
+and at release, flat timing with the clock targets met at both corners and
+the per-context port budget table, the hand-off views, the integration notes
+and the pin plan, the page rule with its ECO (review rows E1 to E5), and the
+clean `make signoff` of each release with its times by step.
 
-Open:
+Open for release 2.0:
 
-- The base final stage's route that keeps untouched wires stopped on a scan
-  pin without access in T22, T24, T24E, T25 and T27, and make then routes
-  every net again, which cost 43 minutes and a route of 66 minutes in T27. That stage stays as released so that
-  make rebuilds release 1.0; the ECO's route holds every untouched wire
-  instead. The cause inside the router is not found.
+- The baseline: the new base (release 1.1's function in the RTL, release
+  1.0's flow) built to GDS and signed off under the corrected limits, with
+  its power broken down by group and unit and the top's hold buffers by the
+  endpoint class that each one serves.
+- The recovery: the spine's scan order restitched inside the clock tree
+  stage, the hold repair in two calls, the port-buffer class at its clock
+  arrival, and cell power at most 90% of the baseline at each level.
+- Spare cells at both levels, with their own check and hand-off list.
+- A final stage at both levels that routes only the nets that it changed,
+  with every other net held. Today the top's final stage routes with
+  untouched wires kept, stops on a scan pin without access (T22, T24, T24E,
+  T25 and T27), and then routes every net again, which cost 43 and 66
+  minutes in T27. The cause inside the router is not found.
+- The clean `make signoff` of release 2.0 and its release bars.
+
+Open at every release:
+
 - The slice's draw at release counts the top-level testbench alone, which
   cannot see the slice outputs that the top leaves open, so it stands at 15
   of 20 in control logic (14 needed). With the slice's port testbench, which
@@ -117,10 +115,8 @@ need SymbiYosys with z3 and abc).
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks: lock, design, bench, mutants and coverage at both levels, the slice through placement with its floorplan check and scan shift, the top's synthesis, the early sign-off runs and the four-state start-up check |
-| `make signoff` | every level from a clean checkout to GDS, release 1.1's ECO on the routed top, `signoff run` at both levels and on the ECO, and the project's own checks on the ECO's top; it runs for hours, outside CI |
-| `make eco-src`, `make eco-synth`, `make eco-gds`, `make scan-eco` | release 1.1: the patched sources in `build/eco/src`, their synthesis for the equivalence proof, the ECO on the routed top, and its scan shift |
-| `make handoff-eco` | the hand-off views of release 1.1's top into `build/handoff-eco` |
-| `make gds-slice`, `make views-slice`, `make gds-top` | the slice to GDS, its abstract and Liberty views, and the top to GDS with its ECO stage |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels, and the project's own checks; it runs for hours, outside CI |
+| `make gds-slice`, `make views-slice`, `make gds-top` | the slice to GDS, its abstract and Liberty views, and the top to GDS with its final repair stage |
 | `make place-slice`, `cts-slice`, `grt-slice`, `route-slice` (and `-top`) | one stage of a level, with its report |
 | `make scan-slice`, `make scan-top` | the scan shift simulation of a routed level, and its cut-chain case |
 | `make check-floorplan` | the placed slice against its floorplan targets |
@@ -140,8 +136,7 @@ need SymbiYosys with z3 and abc).
 | `tb/`, `model/` | the top-level and slice testbenches, the reference model and the SRAM simulation model |
 | `constraints/` | SDC for each level, mode chosen by `SIGNOFF_MODE` |
 | `flow/` | the flow library: shared settings and the scan hooks in `flow/common`, one folder per level |
-| `signoff/`, `designs/` | sign-off configurations (release 1.1's in `signoff/iopmp_eco.toml`) and the locked limits; a pending list stands there only while a miss is open |
-| `eco/` | release 1.1's patches to the RTL, the model and the testbench |
+| `signoff/`, `designs/` | sign-off configurations and the locked limits; a pending list stands there only while a miss is open |
 | `doc/` | specification, plan, review table and integration notes (reStructuredText) |
 | `formal/` | the proof harnesses of two surviving mutants |
 | `runs/` | the run table, run records and `signoff.csv` |
