@@ -31,7 +31,7 @@ COMMON = $(ROOT)/flow/common/platform.mk $(ROOT)/flow/common/parasitics.tcl $(RO
 SCAN_SWAP = $(ROOT)/flow/common/scan_swap.tcl
 SCAN_STITCH = $(ROOT)/flow/common/scan_stitch.tcl
 
-.PHONY: ci signoff formal picture synth-slice place-slice ci-place check-floorplan check-floorplan-bad cts-slice grt-slice route-slice gds-slice \
+.PHONY: ci signoff formal picture power-slice power-top synth-slice place-slice ci-place check-floorplan check-floorplan-bad cts-slice grt-slice route-slice gds-slice \
   views-slice synth-top place-top cts-top grt-top route-top gds-top scan-place scan-slice scan-top FORCE
 
 # a key file changes only with the content of the stage's inputs, so a stage reruns on content and never on dates
@@ -54,7 +54,7 @@ $(SLICE_KEYS)/detail.key: $(SLICE_KEYS)/place.key FORCE
 	$(call stage_key,$<)
 
 $(SLICE_KEYS)/cts.key: $(SLICE_KEYS)/detail.key FORCE
-	$(call stage_key,$< $(addprefix $(ROOT)/flow/iopmp_slice/,sram_clock.tcl clock.tcl))
+	$(call stage_key,$< $(addprefix $(ROOT)/flow/iopmp_slice/,sram_clock.tcl clock.tcl) $(addprefix $(ROOT)/flow/common/,clock_sizing.tcl power_recovery.tcl hold_repair.tcl))
 
 $(SLICE_KEYS)/grt.key: $(SLICE_KEYS)/cts.key FORCE
 	$(call stage_key,$<)
@@ -146,6 +146,12 @@ route-slice: $(SLICE_KEYS)/route.done
 
 gds-slice: $(SLICE_KEYS)/final.done
 
+# power at TT of one stage's database on the workload activity of a sign-off run, to judge a change before routing
+POWER_DB ?= 5_1_grt.odb
+power-slice:
+	$(SLICE) run RUN_SCRIPT=$(ROOT)/scripts/stage_power.tcl RUN_LOG_NAME_STEM=power_$(basename $(POWER_DB)) CORNERS=typical \
+	  POWER_DB=$(POWER_DB) POWER_ACTIVITY=$(abspath $(POWER_ACTIVITY))
+
 views-slice: $(SLICE_KEYS)/views.done
 
 # top stages on the slice abstract
@@ -179,7 +185,7 @@ $(TOP_KEYS)/detail.done: $(TOP_KEYS)/detail.key $(TOP_KEYS)/place.done
 	touch $@
 
 $(TOP_KEYS)/cts.key: $(TOP_KEYS)/detail.key FORCE
-	$(call stage_key,$< $(addprefix $(ROOT)/flow/iopmp/,slice_clock.tcl clock.tcl))
+	$(call stage_key,$< $(addprefix $(ROOT)/flow/iopmp/,slice_clock.tcl clock.tcl) $(addprefix $(ROOT)/flow/common/,clock_sizing.tcl scan_restitch.tcl power_recovery.tcl hold_repair.tcl))
 
 $(TOP_KEYS)/grt.key: $(TOP_KEYS)/cts.key FORCE
 	$(call stage_key,$< $(ROOT)/flow/iopmp/route_layers.tcl)
@@ -228,6 +234,10 @@ route-top: $(TOP_KEYS)/route.done
 	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=5_report REPORT_DB=5_route.odb
 
 gds-top: $(TOP_KEYS)/final.done
+
+power-top:
+	$(TOP) run RUN_SCRIPT=$(ROOT)/scripts/stage_power.tcl RUN_LOG_NAME_STEM=power_$(basename $(POWER_DB)) CORNERS=typical \
+	  POWER_DB=$(POWER_DB) POWER_ACTIVITY=$(abspath $(POWER_ACTIVITY))
 
 # shift a pattern through every chain of the routed level, then refuse a copy with one chain connection cut
 SCAN_WORK = $(BUILD)/scan

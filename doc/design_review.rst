@@ -180,3 +180,80 @@ the ECO's plan before work on it began.
        case near the top of the space that crosses an inner page
        (0xFFFF_FFFF_EFF0, two 16-byte beats) is added.
      - ``page``, run on both releases' RTL
+
+Release 2.0 (area and power recovery on a new base carrying the page rule in
+its RTL) was read against the requirements, the plan with its release 2.0
+section, and releases 1.0 and 1.1 as built, by a reviewer who had no part in
+it. Each finding below changed the plan before the work began. Runs named in
+the last column are in the run table; where the run that closes a finding has
+not been made yet, the column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Each SRAM's view gives 3.0 mW at full load, and the slice's limits
+       added 3 mW more to each SRAM, so 24.0 of a slice's 28.13 mW was SRAM
+       and its standard cells drew at most 4.1 mW. A slice power goal on the
+       total would have needed 42% of the cell power, and threshold swaps
+       save nothing at TT.
+     - high
+     - The limits take the SRAM's power from its view alone. The goals are
+       on cell power (``power_mw - macro_power_mw``) at each level, at most
+       90% of the baseline, and no threshold swap is used for power.
+     - run S13 (the baseline slice, 3.809 mW of cells); the top's baseline
+       T28; the goals are judged in the clean run of release 2.0, not made
+       yet
+   * - N2
+     - The ECO's rounds routed the whole growing set again from one DEF,
+       about 0.03 markers a net a round, so a final stage of the size of
+       T25's (about 130 nets) would rarely reach a clean round, and with no
+       fallback ``make signoff`` would end without GDS.
+     - high
+     - Rounds are incremental (a clean routed net is held next round, only
+       nets in markers are routed again), at most four, with the route of
+       every net as the recorded fallback.
+     - the final stage at both levels in the clean run of release 2.0, not
+       made yet
+   * - N3
+     - A hop inside one leaf keeps about 19 ps of hold at FF against the
+       15 ps margin, a hop between leaves loses 5% of its non-common clock
+       path, and a restitch after the hold repair leaves that repair's
+       buffers on the old hops.
+     - high
+     - The chains are stitched again inside the clock tree stage, after the
+       leaf pads and before the hold repair, along the built tree, sibling
+       leaves next to each other and the later first.
+     - runs T28, T29, T30: hops under the margin before the repair fell
+       from 2,375 to 125 of 4,178
+   * - N4
+     - The hold repair takes the one cell with the best delay for its area
+       for every fix of a call, so with delay cells allowed every fix would
+       be an HB4xp67, 469 um2 for T27's 4,594 fixes.
+     - medium
+     - Delay cells alone for the paths that need more than one buffer (the
+       margin lowered by BUFx2's FF delay, 16 ps), then BUFx2 alone at
+       15 ps, and delay cells barred again before any slew or capacitance
+       repair.
+     - runs T29, T30: 311 HB4xp67 and 452 BUFx2 at global route against
+       T28's 4,449 BUFx2
+   * - N5
+     - A spare flop with a tied clock stops the chain stitching, and a plain
+       spare flop taken up later would sit outside every chain.
+     - medium
+     - Spare flops are scan flops clocked from the nearest leaf and
+       stitched into the chains. Spares are physical cells of the layout,
+       absent from the RTL and the synthesized netlist.
+     - not made yet
+   * - N6
+     - A block power target of 218 mW needed the spine's own power to fall
+       to 6.8 mW, which the plan did not state.
+     - low
+     - Superseded by N1, with a cell power goal at each level.
+     - as N1

@@ -76,7 +76,9 @@ module iopmp_stage
 
   // the write slot follows its read slot, so the row it read is still on the sram output
   for (genvar j = 0; j < LANES; j++) begin : g_merge
-    assign replace[j] = fill || slot_index[LANE_W-1:0] == LANE_W'(j);
+    // without a write every lane takes the slot's entry, which holds still, because write data that followed each
+    // row read toggled the sram's 256 data pins on every check
+    assign replace[j] = fill || !row_write || slot_index[LANE_W-1:0] == LANE_W'(j);
     assign row_write_data[ENTRY_W*j+:ENTRY_W] = replace[j] ? slot_entry : row[ENTRY_W*j+:ENTRY_W];
   end
 

@@ -27,6 +27,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 15
 
+# the delay-cell call of the hold repair stops one BUFx2 short of the margin: BUFx2_ASAP7_75t_R gives 15.8 to 16.8 ps
+# at FF into a BUFx2 with 1 fF of wire
+export HOLD_BUFFER_PS = 16
+
+# clock buffers are sized down to their loads within this slew at SS; the tree builder's BUFx12f drove a median
+# of nine clock pins in the slice at 7 to 36 ps
+export CLOCK_SLEW_PS = 40
+
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/connect.tcl
 export POST_RESIZE_TCL = $(FLOW_COMMON)/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/connect.tcl

@@ -70,6 +70,9 @@ utl::info FLW 942 [format "trunk of %d stations to %.1f um, split to taps at %s 
 detailed_placement
 global_connect
 
+source $::env(FLOW_COMMON)/clock_sizing.tcl
+size_clock_buffers
+
 # the tree builder clocks the subtrees below the wide clock gates (merge, broadcast, issue slot) about 25 ps
 # ahead of the spine's other registers, so a leaf net whose registers stand more than LEAF_PAD_PS ahead of
 # the spine's median at the slow corner gets a pad buffer in front of them
@@ -86,10 +89,22 @@ dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
 }
 set times [lsort -real [lmap entry [concat {*}[dict values $leaves]] {lindex $entry 1}]]
 set median [lindex $times [expr {[llength $times] / 2}]]
+
+# a register that captures a request input keeps its early clock, because the input's hold is counted from the
+# mean arrival, and the port buffers' registers took 1,341 of T27's 4,594 hold buffers
+set port_registers {}
+foreach pin [get_fanout -from [get_ports -filter "direction == input" req*] -endpoints_only -flat] {
+  dict set port_registers [get_full_name [$pin instance]] 1
+}
 set leaf_pads 0
+set port_leaves 0
 dict for {leaf entries} $leaves {
   set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
   if {$mean > $median - $::env(LEAF_PAD_PS)} {
+    continue
+  }
+  if {[llength [lmap entry $entries { expr {[dict exists $port_registers [get_full_name [[lindex $entry 0] instance]]] ? 1 : [continue]} }]]} {
+    incr port_leaves
     continue
   }
   set pins [lmap entry $entries {lindex $entry 0}]
@@ -97,7 +112,8 @@ dict for {leaf entries} $leaves {
     -buffer_name clock_leaf_pad_$leaf_pads -net_name clock_leaf_pad_${leaf_pads}_net
   incr leaf_pads
 }
-utl::info FLW 946 [format "%d of %d spine leaf nets padded, median arrival %.1f ps" $leaf_pads [dict size $leaves] $median]
+utl::info FLW 946 [format "%d of %d spine leaf nets padded, %d leaves of request registers left early, median arrival %.1f ps" \
+  $leaf_pads [dict size $leaves] $port_leaves $median]
 detailed_placement
 
 # mean slow-corner arrival at the spine's registers, and at the slices' registers through their pins
@@ -150,12 +166,20 @@ while {abs($spine - $slices - $offset) > $::env(PAD_TOLERANCE_PS) && $pads < 40}
 utl::info FLW 944 [format "after %d pad buffers: spine registers %.1f ps, slice registers %.1f ps" $pads $spine $slices]
 detailed_placement
 
+# the chains follow the built tree before hold is repaired
+source $::env(FLOW_COMMON)/scan_restitch.tcl
+
 # port budgets count from the built tree's mean arrival, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
 repair_clock_nets
-repair_timing_helper
+repair_timing_helper -setup
+source $::env(FLOW_COMMON)/power_recovery.tcl
+recover_cell_power
+write_db $::env(RESULTS_DIR)/4_1_before_hold.odb
+source $::env(FLOW_COMMON)/hold_repair.tcl
+repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_connect
 estimate_parasitics -placement

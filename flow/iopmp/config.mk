@@ -61,7 +61,7 @@ export LEAF_PAD_PS = 13
 # SS and keeps the spread across levels near 80 ps at FF (runs/top_clock.rst)
 export CLOCK_SPINE_OFFSET_PS = 35
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW)/route_layers.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -sink_clustering_buffer BUFx4f_ASAP7_75t_L
 
 # the spine's logic is small and fenced, so wire length alone places it
 export GPL_TIMING_DRIVEN = 0

@@ -1,3 +1,6 @@
+source $::env(FLOW_COMMON)/clock_sizing.tcl
+size_clock_buffers
+
 # nets of the ungated tree: the root and whatever its buffers and inverters drive
 set block [ord::get_db_block]
 set tree {}
@@ -135,7 +138,11 @@ set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
 repair_clock_nets
-repair_timing_helper
+repair_timing_helper -setup
+source $::env(FLOW_COMMON)/power_recovery.tcl
+recover_cell_power
+source $::env(FLOW_COMMON)/hold_repair.tcl
+repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -1,0 +1,263 @@
+Release 2.0: baseline and recovery
+==================================
+
+Release 2.0 is a new layout of release 1.1's function. Its base is main at
+``cc00e11``: release 1.1's patches applied to the RTL, the model and the
+testbench, the testbench and model frozen, and the slice's limits without
+the 3 mW that they added to each SRAM. The baseline is that base built with
+release 1.0's flow and signed off under the corrected limits. Every recovery
+change is judged against it, first at the clock tree stage for hold buffers
+and at global route for power, before any of it is routed.
+
+Baseline slice (S13)
+--------------------
+
+The slice's RTL and flow inputs at ``cc00e11`` are those of S12, so the
+stage keys of S12's build matched and no slice stage ran again. S13 is
+S12's database signed off under the corrected limits (``signoff run
+signoff/iopmp_slice.toml``, 8 minutes):
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=2564.2 wire_length_um=1.8161e+05 power_mw=16.095 period_ns=0.937
+            setup_slack_ns=0.013194 hold_slack_ns=0.007757
+   SIGNOFF FAIL iopmp_slice (not signed off): 28 passed; failed: record
+
+The one failure is ``record``: ``runs/signoff.csv`` holds S12's power of
+28.132 mW, counted under the old limits. Every other check passed. The IR
+drop fell from 0.285% to 0.258% (1.806 mV) with the lighter load.
+
+``scripts/power_breakdown`` splits the sign-off run's power by unit and by
+cell class from its per-instance table (TT, the workload's activity):
+
+.. list-table:: S13 power (mW)
+   :header-rows: 1
+
+   * - group
+     - mW
+     - unit or class
+     - mW
+   * - ``clock_power_mw``
+     - 0.953
+     - lanes, four stages
+     - 1.250
+   * - ``sequential_power_mw``
+     - 0.738
+     - rest of the stages
+     - 0.549
+   * - ``combinational_power_mw``
+     - 2.118
+     - slot registers, four stages
+     - 0.709
+   * - ``macro_power_mw``
+     - 12.286
+     - input register
+     - 0.149
+   * - ``leakage_power_mw``
+     - 0.528
+     - slice level: clock tree 0.783, repeaters 0.235
+     - 1.037
+   * - cell power
+     - 3.809
+     - SRAM wrappers: SRAMs 12.286, clock branches 0.103, buffers 0.013
+     - 12.401
+
+Each SRAM draws 2,867.8 uW of clock power (1.345 pJ on each edge) and
+128.9 uW of leakage. The timer charges 0.04 to 0.08 uW to its input pins,
+which is the energy of ``we_in`` and ``ce_in`` alone. The view also gives
+0.013 pJ for each toggle of each ``wd_in`` and ``addr_in`` bit, which the
+sign-off power figure does not include: at the workload's activity it comes
+to 131 to 230 uW on ``wd_in`` and 21 uW on ``addr_in`` for each SRAM, 0.80
+mW a slice. The nets that drive ``wd_in`` draw 93 uW a slice, and their
+drivers 33 uW more across the four input buses. The write data follows
+every row that a check reads, which is the cause.
+
+Baseline top: clock tree stage and global route
+-----------------------------------------------
+
+The top's synthesis changed with the page rule, so the whole top ran again
+(T28). Its clock tree stage repaired 3,144 hold endpoints with 4,211
+BUFx2 buffers, and global route 255 more with 238. A second run of T28's
+clock tree stage with one ``write_db`` added before the repair, which
+repeated the same counts, gave the database for the scan hops before the
+repair (``scripts/scan_hops``, FF, shift mode, placement wires):
+
+.. code-block:: text
+
+   hops             count  below 15 ps  below 0  worst_ps
+   all hops         4178   2375         474      -25.7
+   within one leaf  713    0            0        15.5
+   between leaves   3465   2375         474      -25.7
+
+Every hop inside a leaf keeps the margin, and every miss is a hop between
+leaves. ``scripts/hold_classes`` on T27's routed top, the same flow on
+release 1.0's RTL, put 3,145 of its 4,594 hold buffers on scan inputs, 1,341
+on the port buffers' registers, 107 elsewhere (73 in the ring node) and one
+on a slice input. The worst port buffer path starts at a request input,
+whose hold is counted from the register nearest the spine's mean clock
+arrival (266.7 ps at FF), and ends at a register clocked at 302.7 ps behind
+a gated subtree.
+
+Recovery at the clock tree stage and global route
+-------------------------------------------------
+
+Each trial ran from T28's placed database in a folder of its own, to global
+route, with 3 threads. Power is TT on the workload activity of the sign-off
+run named, annotated by pin name (``make power-top`` and ``make
+power-slice``), so a trial that synthesizes again is compared by its clock
+and sequential groups only.
+
+T29 stitches the chains again along the built tree (N3), recovers power by
+downsizing, and repairs hold in two calls (N4). T30 adds the sizing of clock
+buffers to their loads and leaves the leaves of request registers unpadded.
+T31 sizes only the leaf buffers.
+
+.. list-table:: Top trials at global route (T27's activity for power)
+   :header-rows: 1
+
+   * - Run
+     - Hold cells
+     - Hold area (um2)
+     - Cell area (um2)
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Spine cell power (mW)
+   * - T28
+     - 4,449 BUFx2
+     - 324.7
+     - 4,497.8
+     - +6.0
+     - +12.6
+     - 7.78
+   * - T29
+     - 311 HB4xp67, 518 BUFx2
+     - 69.9
+     - 4,124.9
+     - +3.4
+     - +9.1
+     - 7.16
+   * - T30
+     - 311 HB4xp67, 452 BUFx2
+     - 65.1
+     - 3,968.5
+     - -0.6
+     - +14.7
+     - 6.58
+   * - T31
+     - 312 HB4xp67, 490 BUFx2
+     - 67.9
+     - 4,018.5
+     - +4.1
+     - +7.8
+     - 6.89
+
+The restitch left 125 of the 4,178 hops under the margin and 2
+under zero, against 2,375 and 474, with 3,407 hops inside one leaf. The
+chain's wire between flops grew from 13,052 to 19,730 um. Power recovery
+downsized 1,626 cells in their own threshold flavour and undid 643 swaps of
+flavour alone, which the repair makes and which save nothing at TT. In
+T30, 1,018 of 1,187 clock buffers went from BUFx12f to BUFx4f, and the
+spine's latest register moved from 531.2 to 544.8 ps at SS. T31, which is
+main's flow, sizes 681 of the 773 leaf buffers to BUFx4f and 23 to BUFx6f,
+keeps the latest register at 521.1 ps, and brings the spine's cell power to
+6.89 mW, 11.4% under T28's at global route. Leaving the leaves of the
+request registers unpadded (11 leaves in T31) changed little, because most
+of those registers sit behind gated subtrees that the tree builder made
+deeper than the ungated leaves, and the port buffer class is still fixed by
+delay cells.
+
+.. list-table:: Slice trials at global route (S13's activity for power)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Cell area (um2)
+     - Setup SS (ps)
+     - Spread SS (ps)
+     - Clock group (mW)
+     - Cell power (mW)
+   * - S13
+     - baseline
+     - 2,620.4
+     - -5.9
+     - 41.9
+     - 1.01
+     - 3.63
+   * - S14
+     - BUFx4 as the only tree buffer
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - S15
+     - BUFx4f as the sink buffer, the repair's power recovery as it is
+     - 2,632.7
+     - -6.4
+     - 42.2
+     - 0.99
+     - 3.62
+   * - S16
+     - BUFx4f as the sink buffer alone
+     - 2,627.8
+     - -6.0
+     - 43.4
+     - 0.99
+     - 3.61
+   * - S17
+     - every clock buffer sized, recovery in the cell's own flavour, hold
+       in two calls
+     - 2,620.8
+     - -9.8
+     - 39.3
+     - 0.72
+     - 3.35
+   * - S18
+     - S17 with the write data held on cycles without a write (RTL)
+     - 2,597.6
+     - -10.2
+     - 70.5
+     - 0.69
+     - 
+   * - S19
+     - S18 with a slew of 30 ps for the sizing
+     - 2,582.0
+     - -17.8
+     - 69.9
+     - 
+     - 
+   * - S20
+     - S18 with only the leaf buffers sized
+     - 2,598.7
+     - -0.8
+     - 45.8
+     - 0.81
+     - 
+
+S14 stopped in the clock tree stage on a report command, after the tree
+builder's arrivals had moved from a median of 243.2 to 330.7 ps and the
+repair had found 67 setup endpoints and inserted 1,026 hold buffers, so BUFx4
+alone was dropped. In S15, 1,062 of the 1,466 cells that the power recovery resized
+only changed flavour, and the cell power fell by 0.4%. Sizing every level of
+the slice's tree in S17 took 0.29 mW out of the clock group but added 36 ps
+of insertion, and with S18's netlist the spread reached 70.5 ps. A lower
+slew of 30 ps for the sizing (S19) left the spread at 69.9 ps and the setup
+slack worse, so the spread comes from sizing every level, whose subtrees
+have different depths. S20 sizes the leaves alone and keeps the spread near
+S13's. S18 and S20
+synthesize again, so the pin names of S13's activity no longer fit their
+combinational cells, and their cell power waits for a sign-off run with its
+own activity. The write data held still takes the 93 uW of its nets and most
+of its drivers' power out of the cell power, and the 0.71 mW that the view
+charges to ``wd_in`` out of the SRAMs' real power. The testbench, its
+mutants and coverage pass on the changed RTL (``signoff run
+signoff/iopmp_slice.toml --only design,bench,mutants``): the control draw is
+15 of 20, as before, and sign-off set aside four mutants that change only a
+RAM's idle pins.
+
+Not yet run
+-----------
+
+No trial has been routed. The spare cells, the final stage of N2, the clean
+run of release 2.0 and its sign-off runs are still to come, and so are the
+goals in the sign-off configurations.

@@ -124,6 +124,9 @@ need SymbiYosys with z3 and abc).
 | `make handoff` | the hand-off views of both levels into `build/handoff` from the last `make signoff` ([doc/integration.rst](doc/integration.rst)) |
 | `make pin-plan`, `make picture` | the generated pin plan tables of the integration notes, and the layout picture |
 | `scripts/unit_cells` | synthesized cells by unit for the plan's table |
+| `make power-slice`, `make power-top` | power at TT of one stage's database (`POWER_DB`, global route by default) on the workload activity of a sign-off run (`POWER_ACTIVITY`), to judge a change before routing |
+| `scripts/power_breakdown` | a sign-off run's power by group, unit and cell class, with each SRAM's clock, leakage and pin power apart |
+| `scripts/hold_classes`, `scripts/scan_hops` | hold buffers by the endpoint class that each serves, with the worst path of each class, and the hold slack of every scan hop, on any stage's database |
 | `scripts/flat_excerpt` | the flat timing and clock excerpt for `runs/` from a flat timing folder |
 
 `.ci/run` installs what the checks need and calls `make ci`.
