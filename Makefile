@@ -30,6 +30,7 @@ TOP_KEYS = $(TOP_DIR)/keys
 COMMON = $(ROOT)/flow/common/platform.mk $(ROOT)/flow/common/parasitics.tcl $(ROOT)/flow/common/connect.tcl
 SCAN_SWAP = $(ROOT)/flow/common/scan_swap.tcl
 SCAN_STITCH = $(ROOT)/flow/common/scan_stitch.tcl
+SPARES = $(ROOT)/flow/common/spares.tcl
 
 .PHONY: ci signoff formal picture power-slice power-top synth-slice place-slice ci-place check-floorplan check-floorplan-bad cts-slice grt-slice route-slice gds-slice \
   views-slice synth-top place-top cts-top grt-top route-top gds-top scan-place scan-slice scan-top FORCE
@@ -48,7 +49,7 @@ $(SLICE_KEYS)/floorplan.key: $(SLICE_KEYS)/synth.key FORCE
 	$(call stage_key,$< $(addprefix $(ROOT)/flow/iopmp_slice/,outline.tcl floorplan.tcl pdn.tcl setup.tcl) $(SCAN_SWAP))
 
 $(SLICE_KEYS)/place.key: $(SLICE_KEYS)/floorplan.key FORCE
-	$(call stage_key,$< $(ROOT)/flow/iopmp_slice/place.tcl $(SCAN_STITCH))
+	$(call stage_key,$< $(ROOT)/flow/iopmp_slice/place.tcl $(SPARES) $(SCAN_STITCH))
 
 $(SLICE_KEYS)/detail.key: $(SLICE_KEYS)/place.key FORCE
 	$(call stage_key,$<)
@@ -163,7 +164,7 @@ $(TOP_KEYS)/floorplan.key: $(TOP_KEYS)/synth.key FORCE
 	$(call stage_key,$< $(addprefix $(ROOT)/flow/iopmp/,outline.tcl floorplan.tcl pdn.tcl setup.tcl) $(SCAN_SWAP))
 
 $(TOP_KEYS)/place.key: $(TOP_KEYS)/floorplan.key FORCE
-	$(call stage_key,$< $(addprefix $(ROOT)/flow/iopmp/,lift_fence.tcl repair_place.tcl) $(SCAN_STITCH))
+	$(call stage_key,$< $(addprefix $(ROOT)/flow/iopmp/,lift_fence.tcl repair_place.tcl) $(SPARES) $(SCAN_STITCH))
 
 $(TOP_KEYS)/detail.key: $(TOP_KEYS)/place.key FORCE
 	$(call stage_key,$<)

@@ -38,6 +38,20 @@ T27 and T27Q are the clean ``make signoff`` of release 1.1, commit
 and passed every check of the project's own. From T27Q ``make handoff-eco``
 built all 34 files of its list.
 
+Release 2.0
+-----------
+
+Release 2.0 will be a new layout of release 1.1's function at both levels,
+with the same ports, pin plan, outlines, SRAM places, channels, clock trunk
+and power grid, so it drops in where release 1.1 stands. Its cells,
+placement, the spine's scan order, the clock tree's leaves and its routing
+are new, and it carries spare cells for later metal-only changes. Its slice
+RTL holds the SRAMs' write data still on cycles without a write, which
+changes nothing at any port. It is not released yet: its flow has been run
+to global route only (run record "Release 2.0: baseline and recovery"), and
+the views, figures and spare list below are still release 1.1's until its
+clean run.
+
 Hand-off views
 --------------
 

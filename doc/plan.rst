@@ -83,7 +83,11 @@ to every slice. A slot is a check, or one of the sequencer's kinds.
 A probe and a read are the same operation in the slice (``OP_READ``). The
 read-modify-write keeps all four lanes of the row because the SRAMs have no
 write mask. The pair is never split, because the sequencer owns every slot
-while it holds the ports.
+while it holds the ports. On a cycle without a write, every lane of the write
+data takes the slot's entry, which is held in a gated register, so the
+SRAM's 256 data pins stand still while checks read row after row. The view
+charges 0.013 pJ to each toggle of a data pin, 0.71 mW a slice on the
+workload when the write data followed the row read (run S13).
 
 Slice ports
 ^^^^^^^^^^^
@@ -764,7 +768,8 @@ Power and IR drop
 
 The static IR limit of 3% per rail is shared as 1.0% inside the slice and 2.0%
 at the top, since the two drops add. Each SRAM is taken at 3 mW, 12 mW a
-slice. The slice grid has rails on M1 and M2, M5 and M6 straps at a 5.4 um
+slice, which its view gives at full load on the workload (1.345 pJ on each
+clock edge and 0.13 mW of leakage). The slice grid has rails on M1 and M2, M5 and M6 straps at a 5.4 um
 pitch, M5 straps over the SRAMs, and its supply pins on M6. The M2 rails give
 the grid's via stacks a full M2 landing, which the V1 end-cap spacing rule
 needs. The spine's cells have the same rails and straps. The top has M7 straps over
@@ -815,6 +820,25 @@ S7's stage 2 SRAM stood 94 ps after the median). With a lead of 40 ps, run
 S8's stage 3 SRAM still stood 16 ps after the median with no branch buffer,
 and it set the slice's worst setup path.
 
+Each leaf buffer that the tree builder makes, at both levels, then takes the
+smallest of BUFx4f, BUFx6f and BUFx12f that keeps its output slew within
+40 ps at the slow corner. The tree builder gives every level its one buffer
+type, BUFx12f, while most leaves drive about nine clock pins, and a BUFx12f
+draws about twice a BUFx4f's internal power at such a load. The levels above
+the leaves keep their size, because sizing them too moved subtrees of
+different depth apart (70 ps of spread in the slice at global route, run
+S18). Registers that capture a request input are not padded, because the
+input's hold is counted from the mean arrival.
+
+Hold is repaired with a 15 ps margin in two calls, because the repair takes
+the one cell with the best delay for its area for every fix of a call.
+HB4xp67 delay cells alone fix the paths that need more than one buffer, with
+the margin lowered by one BUFx2's FF delay (16 ps), and BUFx2 alone fixes the
+rest. Delay cells are barred again before any repair of slew or
+capacitance. Before the hold repair, cells on paths with setup slack are
+downsized for power, each in its own threshold flavour, since a swap of
+flavour saves nothing at TT and slows the cell.
+
 Scan
 ----
 
@@ -850,4 +874,13 @@ length. The clock gates take ``scan_en`` on their test enable. In the
 
 Chain 0 sets the shift time, about four times a slice chain, because the
 specification gives ten scan ports in all.
+
+The spine's chains are stitched again in the clock tree stage, after the
+leaf pads and before the hold repair (``flow/common/scan_restitch.tcl``).
+Each chain keeps its flops and ports, and its order follows a walk down the
+built tree: the flops of one leaf follow each other by place, sibling leaves
+follow each other, and of two siblings the one clocked later at FF comes
+first, so that a hop between leaves mostly captures no later than it
+launches. A hop inside one leaf keeps at least 15 ps of hold at FF, and a
+hop between leaves loses 5% of the clock path that the two do not share.
 

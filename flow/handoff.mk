@@ -33,9 +33,9 @@ handoff_dirs = WORK_HOME=$(HANDOFF_WORK)/$(1) RESULTS_DIR=$(HANDOFF_WORK)/$(1)/r
   REPORTS_DIR=$(HANDOFF_WORK)/$(1)/reports OBJECTS_DIR=$(HANDOFF_WORK)/$(1)/objects VIEWS_DIR=$(HANDOFF_DIR)/$(1)
 
 HANDOFF_FILES = $(addprefix $(HANDOFF_SLICE)/iopmp_slice,.gds .lef .v .pg.v $(foreach corner,$(LIBERTY_CORNERS),_$(corner).lib \
-    _$(corner)_insertion.txt) $(foreach corner,$(SPEF_CORNERS),_$(corner).spef) _func.sdc _shift.sdc) \
+    _$(corner)_insertion.txt) $(foreach corner,$(SPEF_CORNERS),_$(corner).spef) _func.sdc _shift.sdc _spares.csv) \
   $(addprefix $(HANDOFF_TOP)/iopmp,.gds .lef .v .pg.v $(foreach corner,$(LIBERTY_CORNERS),_$(corner).lib _$(corner)_insertion.txt) \
-    $(foreach corner,$(SPEF_CORNERS),_$(corner).spef) _func.sdc _shift.sdc) \
+    $(foreach corner,$(SPEF_CORNERS),_$(corner).spef) _func.sdc _shift.sdc _spares.csv) \
   $(addprefix $(HANDOFF_DIR)/flat/,$(FLAT_REPORTS)) $(HANDOFF_DIR)/pin_plan.rst
 
 .PHONY: handoff handoff-inputs handoff-slice handoff-top handoff-pin-plan pin-plan
@@ -62,6 +62,7 @@ handoff-slice: handoff-inputs
 	cp $(SLICE_FINAL).v $(HANDOFF_SLICE)/iopmp_slice.v
 	cp $(SLICE_SIGNOFF)/layout/final.pg.v $(HANDOFF_SLICE)/iopmp_slice.pg.v
 	cp $(SLICE_VIEW_FILES) $(HANDOFF_SLICE)/
+	$(PYTHON_EXE) $(ROOT)/scripts/spare_list $(SLICE_FINAL).odb $(HANDOFF_SLICE)/iopmp_slice_spares.csv
 	$(foreach corner,$(SPEF_CORNERS),cp $(SLICE_SIGNOFF)/parasitics/$(corner).spef $(HANDOFF_SLICE)/iopmp_slice_$(corner).spef &&) true
 	$(foreach mode,func shift,$(SLICE) run $(HANDOFF_VIEWS) $(call handoff_dirs,iopmp_slice) RUN_LOG_NAME_STEM=sdc_$(mode) \
 	  HANDOFF_VIEW=sdc SIGNOFF_MODE=$(mode) HANDOFF_DB=$(SLICE_TIMING_DB) HANDOFF_OUT=$(HANDOFF_SLICE) CORNERS='slow fast' \
@@ -72,6 +73,7 @@ handoff-top: handoff-inputs
 	cp $(TOP_FINAL).gds $(HANDOFF_TOP)/iopmp.gds
 	cp $(TOP_FINAL).v $(HANDOFF_TOP)/iopmp.v
 	cp $(TOP_SIGNOFF)/layout/final.pg.v $(HANDOFF_TOP)/iopmp.pg.v
+	$(PYTHON_EXE) $(ROOT)/scripts/spare_list $(TOP_FINAL).odb $(HANDOFF_TOP)/iopmp_spares.csv
 	$(foreach corner,$(SPEF_CORNERS),cp $(TOP_SIGNOFF)/parasitics/$(corner).spef $(HANDOFF_TOP)/iopmp_$(corner).spef &&) true
 	$(TOP) run $(HANDOFF_VIEWS) $(call handoff_dirs,iopmp) RUN_LOG_NAME_STEM=placements HANDOFF_VIEW=placements \
 	  HANDOFF_DB=$(TOP_FINAL).odb HANDOFF_OUT=$(HANDOFF_WORK)/iopmp

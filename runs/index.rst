@@ -515,6 +515,127 @@ hold is not meaningful. Area is standard-cell area without macros.
      - 0 router markers against held wires; sign-off DRC, LVS and routing clean
      - 4,306.6
      - :doc:`page_eco`
+   * - S13
+     - slice
+     - ``cc00e11``
+     - release 2.0 baseline: S12's database (same inputs), sign-off under the corrected limits passes every check but ``record`` (power 16.095 mW)
+     - +13.2
+     - 0
+     - +7.8 (FF)
+     - 0
+     - sign-off DRC, LVS and routing clean
+     - 2,564.2
+     - :doc:`recovery`
+   * - T29
+     - top
+     - before ``5ed77b6``
+     - trial to global route: restitch, power recovery, hold in two calls, BUFx4f sink buffer
+     - +3.4 (global route)
+     - 0
+     - +9.1 (FF, global route)
+     - 
+     - 
+     - 4,124.9
+     - :doc:`recovery`
+   * - T30
+     - top
+     - before ``5ed77b6``
+     - trial to global route: T29 with every clock buffer sized and request leaves unpadded
+     - -0.6 (global route)
+     - -0.6
+     - +14.7 (FF, global route)
+     - 
+     - 
+     - 3,968.5
+     - :doc:`recovery`
+   * - T31
+     - top
+     - ``5ed77b6``
+     - trial to global route: main's flow, leaf clock buffers sized
+     - +4.1 (global route)
+     - 0
+     - +7.8 (FF, global route)
+     - 
+     - 
+     - 4,018.5
+     - :doc:`recovery`
+   * - S14
+     - slice
+     - before ``5ed77b6``
+     - trial: BUFx4 as the only tree buffer; stopped in the clock tree stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`recovery`
+   * - S15
+     - slice
+     - before ``5ed77b6``
+     - trial to global route: BUFx4f sink buffer, power recovery with flavour swaps
+     - -6.4 (global route)
+     - 
+     - 
+     - 
+     - 
+     - 2,632.7
+     - :doc:`recovery`
+   * - S16
+     - slice
+     - before ``5ed77b6``
+     - trial to global route: BUFx4f sink buffer alone
+     - -6.0 (global route)
+     - 
+     - 
+     - 
+     - 
+     - 2,627.8
+     - :doc:`recovery`
+   * - S17
+     - slice
+     - before ``5ed77b6``
+     - trial to global route: every clock buffer sized, recovery in own flavour, hold in two calls
+     - -9.8 (global route)
+     - 
+     - 
+     - 
+     - 
+     - 2,620.8
+     - :doc:`recovery`
+   * - S18
+     - slice
+     - before ``5ed77b6``
+     - trial to global route: S17 with the write data held (RTL)
+     - -10.2 (global route)
+     - -31.4
+     - 
+     - 
+     - 
+     - 2,597.6
+     - :doc:`recovery`
+   * - S19
+     - slice
+     - before ``5ed77b6``
+     - trial to global route: S18 at a sizing slew of 30 ps
+     - -17.8 (global route)
+     - -847.3
+     - 
+     - 
+     - 
+     - 2,582.0
+     - :doc:`recovery`
+   * - S20
+     - slice
+     - ``5ed77b6``
+     - trial to global route: S18 with only leaf buffers sized (main's flow)
+     - -0.8 (global route)
+     - -0.8
+     - +14.6 (FF, global route)
+     - 
+     - 
+     - 2,598.7
+     - :doc:`recovery`
    * - M1
      - both
      - ``e4d5e31``
@@ -553,3 +674,4 @@ hold is not meaningful. Area is standard-cell area without macros.
    top_closure
    mutants
    page_eco
+   recovery

@@ -29,6 +29,12 @@ if [ $flow -eq 0 ]; then
   make check-floorplan check-floorplan-bad scan-place synth-top >> "$logs/flow.log" 2>&1 || flow=1
 fi
 
+# the placed slice's spare cells, and the same check refusing its bad copies
+if [ $flow -eq 0 ]; then
+  scripts/spare_check build/flow/iopmp_slice/results/3_place.odb --work build/ci/spares >> "$logs/flow.log" 2>&1 || flow=1
+  scripts/spare_check build/flow/iopmp_slice/results/3_place.odb --work build/ci/spares-bad --bad >> "$logs/flow.log" 2>&1 || flow=1
+fi
+
 # constraints of every level before routing
 early=0
 if [ $flow -eq 0 ]; then
@@ -49,7 +55,7 @@ for log in "$logs"/*-function.log "$logs"/*-early.log; do
   [ -f "$log" ] && { echo "== $log"; grep -E "^(PASS|FAIL|OPEN|SIGNOFF)|^ +fail" "$log"; }
 done
 echo "== flow"
-grep -E "^(CHECK|FAIL|PASS)|check_floorplan|SCAN SHIFT|scan_shift_sim|Error|ERROR" "$logs/flow.log" | tail -40
+grep -E "^(CHECK|FAIL|PASS)|check_floorplan|SCAN SHIFT|scan_shift_sim|spare check|bad case|Error|ERROR" "$logs/flow.log" | tail -40
 
 echo "== xcheck"
 tail -n 2 "$logs/xcheck.log" "$logs/xcheck-bad.log"

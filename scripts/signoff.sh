@@ -69,6 +69,10 @@ step cell-checks scripts/cell_checks --slice build/flow/iopmp_slice/results --to
   --work build/signoff-own/cells
 step cell-checks-bad scripts/cell_checks --slice build/flow/iopmp_slice/results --top build/flow/iopmp/results \
   --work build/signoff-own/cells-bad --bad
+step spares-slice scripts/spare_check build/flow/iopmp_slice/results/6_final.odb --work build/signoff-own/spares-slice
+step spares-slice-bad scripts/spare_check build/flow/iopmp_slice/results/6_final.odb --work build/signoff-own/spares-slice-bad --bad
+step spares-top scripts/spare_check build/flow/iopmp/results/6_final.odb --work build/signoff-own/spares-top
+step spares-top-bad scripts/spare_check build/flow/iopmp/results/6_final.odb --work build/signoff-own/spares-top-bad --bad
 step formal make formal
 
 wait $top_signoff

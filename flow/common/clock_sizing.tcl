@@ -52,6 +52,6 @@ proc size_clock_buffers {} {
     }
   }
   dict for {change count} $resized {
-    utl::info FLW 958 "$count of [llength $buffers] clock buffers from $change"
+    utl::info FLW 1009 "$count of [llength $buffers] clock buffers from $change"
   }
 }

@@ -38,5 +38,5 @@ proc recover_cell_power {} {
       incr downsized
     }
   }
-  utl::info FLW 957 "power recovery: $downsized cells downsized in their own flavour, $restored swaps of flavour alone undone"
+  utl::info FLW 1008 "power recovery: $downsized cells downsized in their own flavour, $restored swaps of flavour alone undone"
 }

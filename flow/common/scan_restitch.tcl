@@ -95,13 +95,13 @@ proc restitch_trace {input_name output_name} {
       set nets $further
     }
     if {[llength $found] != 1} {
-      utl::error FLW 950 "after [llength $flops] flops the chain from $input_name reaches [llength $found] scan inputs or outputs"
+      utl::error FLW 1001 "after [llength $flops] flops the chain from $input_name reaches [llength $found] scan inputs or outputs"
     }
     if {$found eq $output} {
       return $flops
     }
     if {[$found getInst] in $flops} {
-      utl::error FLW 956 "the chain from $input_name returns to [[$found getInst] getName]"
+      utl::error FLW 1007 "the chain from $input_name returns to [[$found getInst] getName]"
     }
     lappend flops [$found getInst]
     set net [[[$found getInst] findITerm QN] getNet]
@@ -158,7 +158,7 @@ dict for {chain flops} $chains {
     dict lappend leaf_flops $leaf $flop
   }
   if {[dict size $roots] != 1} {
-    utl::error FLW 951 "chain $input_name reaches [dict size $roots] clock roots"
+    utl::error FLW 1002 "chain $input_name reaches [dict size $roots] clock roots"
   }
 
   set latest {}
@@ -216,7 +216,7 @@ dict for {chain flops} $chains {
   while {$net ne $tail} {
     set driver [restitch_driver $net]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      utl::error FLW 952 "$output_name is not reached from [[lindex $flops end] getName] through buffers: net [$net getName]\
+      utl::error FLW 1003 "$output_name is not reached from [[lindex $flops end] getName] through buffers: net [$net getName]\
         is driven by [expr {$driver eq "NULL" ? "nothing" : [[$driver getInst] getName]}]"
     }
     set sink [[$driver getInst] findITerm A]
@@ -260,10 +260,10 @@ dict for {chain flops} $chains {
 
   estimate_parasitics -placement
   set after [restitch_hop_slacks $order]
-  utl::info FLW 953 [format "chain %s: %d leaves, %.0f um between flops, %d hop buffers removed" $input_name \
+  utl::info FLW 1004 [format "chain %s: %d leaves, %.0f um between flops, %d hop buffers removed" $input_name \
     [llength $leaves] [expr {double($wire) / [$block getDbUnitsPerMicron]}] $removed]
-  utl::info FLW 954 "chain $input_name before: $before"
-  utl::info FLW 955 "chain $input_name after: $after"
+  utl::info FLW 1005 "chain $input_name before: $before"
+  utl::info FLW 1006 "chain $input_name after: $after"
 
   set length [llength $order]
   lappend listing "chain $input_name $output_name $clock $length inversions $length"

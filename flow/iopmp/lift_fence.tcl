@@ -10,5 +10,8 @@ foreach region [$block getRegions] {
 
 source $::env(FLOW_COMMON)/connect.tcl
 
+# spare cells along the spine and in the south block, fixed before legalization
+source $::env(FLOW_COMMON)/spares.tcl
+
 # chains by location, once every flop has its place
 source $::env(FLOW_COMMON)/scan_stitch.tcl
