@@ -526,6 +526,17 @@ hold is not meaningful. Area is standard-cell area without macros.
      - sign-off DRC, LVS and routing clean
      - 2,564.2
      - :doc:`recovery`
+   * - T28
+     - top
+     - ``cc00e11``
+     - release 2.0 baseline: GDS with release 1.0's flow, kept-wire route stopped on DRT-1231, every net routed again; sign-off passes every check but ``record`` and ``levels`` (power 136.3 mW)
+     - +25.7
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0 router markers; sign-off DRC, LVS and routing clean
+     - 4,298.6
+     - :doc:`recovery`
    * - T29
      - top
      - before ``5ed77b6``

@@ -98,6 +98,76 @@ whose hold is counted from the register nearest the spine's mean clock
 arrival (266.7 ps at FF), and ends at a register clocked at 302.7 ps behind
 a gated subtree.
 
+Baseline top to GDS (T28)
+-------------------------
+
+T28 was built by ``make views-slice gds-top`` in a clone of ``cc00e11`` with 8
+threads. A first detailed route was killed by the machine's out-of-memory
+killer after 21 minutes, while other jobs held about 17 GB beside it, and
+the route ran again in 77 minutes. The final stage repaired 75 cells, and its
+route with the untouched wires kept stopped as in T22 to T27, after 56
+minutes:
+
+.. code-block:: text
+
+   [INFO FLW-0972] the repair added or changed 75 cells and removed 0
+   [INFO FLW-0974] 1649 nets to route after the repair, the rest keep their wires
+   [ERROR DRT-1231] Pin u_arbiter/issue_addr\[24\]$_DFF_P_/SI does not have access point
+   [INFO FLW-0977] wires of 28279 nets cleared, every net is routed again from its guides
+
+The route of every net then took 81 minutes and ended clean (7,807, 1,418,
+963, 9 and 0 markers by pass), and the flow's final report gave +25.7 ps of
+setup and +11.0 ps of hold. The own cell checks passed, with 4,495 hold
+buffers, 7.62% of the top's 4,298.6 um2 of cells.
+
+``signoff run signoff/iopmp.toml -j 12`` on T28 took 62 minutes, 43 of them in
+DRC:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=4298.6 wire_length_um=6.0213e+05 power_mw=136.3 period_ns=0.937
+            setup_slack_ns=0.025682 hold_slack_ns=0.011055
+   SIGNOFF FAIL iopmp (not signed off): 27 passed; failed: levels, record
+
+``record`` fails on the block's power, 136.3 mW against release 1.1's 232.68
+under the old limits, and ``levels`` fails because S13's own report fails on
+its ``record``. Every other check passed, DRC, LVS and routing included. The
+block's power fell by 96.4 mW, the 12 mW a slice that the old limits added,
+and the static IR drop is 0.86% (6.04 mV) against release 1.1's 1.51%. The
+spine's cell power (``power_mw - macro_power_mw``) is 7.542 mW: clock network
+3.372, flops 1.798, repeaters 1.352, other logic 0.646 and the 4,495 hold
+buffers 0.374. Flat timing and the hold-buffer classes were not run on T28,
+and ``runs/signoff.csv`` was not recorded again, since release 2.0 will
+change these figures.
+
+.. list-table:: Release 1.1 against the baseline
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (S12, T27)
+     - Baseline (S13, T28)
+     - Reason for the difference
+   * - slice power, cell power
+     - 28.13, 3.84 mW
+     - 16.10, 3.81 mW
+     - 3 mW a SRAM no longer added; same database
+   * - block power, spine cell power
+     - 232.68, 7.62 mW
+     - 136.30, 7.54 mW
+     - the slices' 96 mW; the page rule in the RTL synthesized anew
+   * - top setup, hold
+     - +33.8, +10.2 ps
+     - +25.7, +11.1 ps
+     - a new synthesis and layout of the top
+   * - top cells, hold buffers
+     - 4,306.6 um2, 4,594 (7.78%)
+     - 4,298.6 um2, 4,495 (7.62%)
+     - the same
+   * - IR drop at the top
+     - 1.51%
+     - 0.86%
+     - the lighter SRAM load
+
 Recovery at the clock tree stage and global route
 -------------------------------------------------
 

@@ -22,7 +22,7 @@ four pair taps (red).
 |---|---|---|---|---|
 | 1.0 | `62a823a` | first layout, signed off | slice S10, top T25 ([runs/make_signoff.rst](runs/make_signoff.rst)) | `make signoff` at `62a823a` |
 | 1.1 | `0927e90` | release 1.0 with the 4 KB page rule added by an ECO on the routed top, signed off | S12, T27, T27Q ([runs/page_eco.rst](runs/page_eco.rst)) | `make signoff` at `0927e90` |
-| 2.0 | main, not released | a new layout of release 1.1's function that gives back the top's hold-buffer area and cell power and carries spare cells | not yet measured | `make signoff` on main |
+| 2.0 | main, not released | a new layout of release 1.1's function that gives back the top's hold-buffer area and cell power and carries spare cells | trials to global route, T31 and S20 ([runs/recovery.rst](runs/recovery.rst)) | `make signoff` on main |
 
 Release 1.1 is what integration holds. A clean `make signoff` of `62a823a`
 built both levels from a fresh clone to GDS in 4 hours 33 minutes and ended
@@ -45,6 +45,16 @@ are release 1.0's (S10 and T25 at `62a823a`), measured under the old limits;
 release 1.1 kept them (setup +33.8 ps, hold +10.2 ps at the top and +7.8 ps
 flat, hold buffers 7.78%, IR drop 1.51%).
 
+Release 2.0's flow on main has been run to global route only, from the
+baseline's placement (run record [runs/recovery.rst](runs/recovery.rst)).
+There the top (T31) has 802 hold cells against the baseline's 4,449, 4,018.5
+um2 of cells against 4,497.8, and 11.4% less spine cell power on the
+workload. The slice (S20) has 21.7 um2 less cell area and 0.20 mW less clock
+power than the baseline at global route; its cell power on its own workload
+activity waits for a sign-off run, because its RTL now holds the SRAMs' write
+data still. No release 2.0 layout has been routed, so what `make signoff`
+builds on main is not yet measured.
+
 The plan's cell counts compare with the synthesized netlists; the placed
 counts add repeaters, the clock trees and hold buffers, and are given apart.
 
@@ -62,21 +72,35 @@ the per-context port budget table, the hand-off views, the integration notes
 and the pin plan, the page rule with its ECO (review rows E1 to E5), and the
 clean `make signoff` of each release with its times by step.
 
+Release 2.0, done so far: the base with the page rule in its RTL and the
+frozen testbench and model; the baseline under the corrected limits (S13 and T28,
+with the block's power at 136.3 mW against 232.68); the power and hold-buffer breakdown scripts; the spine's chains
+stitched again along the built tree, the hold repair in two calls, the power
+recovery in each cell's own flavour, the leaf clock buffers sized to their
+loads and the write data held still, each judged at global route; spare
+cells at both levels with their own check (in CI on the placed slice) and
+their hand-off list.
+
 Open for release 2.0:
 
-- The baseline: the new base (release 1.1's function in the RTL, release
-  1.0's flow) built to GDS and signed off under the corrected limits, with
-  its power broken down by group and unit and the top's hold buffers by the
-  endpoint class that each one serves.
-- The recovery: the spine's scan order restitched inside the clock tree
-  stage, the hold repair in two calls, the port-buffer class at its clock
-  arrival, and cell power at most 90% of the baseline at each level.
-- Spare cells at both levels, with their own check and hand-off list.
+- Flat timing and the hold-buffer classes of the baseline top T28, whose
+  sign-off under the corrected limits passed every check but `record` and
+  `levels` (setup +25.7 ps, hold +11.1 ps, 136.3 mW for the block, IR drop
+  0.86%); `runs/signoff.csv` is recorded again only for release 2.0.
+- The port buffer class: its registers stand behind gated subtrees that the
+  tree builder makes deeper than the ungated leaves, and delay cells still
+  fix it.
+- Cell power at most 90% of the baseline at each level, judged at sign-off;
+  the slice's cell area with its spares at most release 1.1's 2,564.2 um2.
 - A final stage at both levels that routes only the nets that it changed,
   with every other net held. Today the top's final stage routes with
   untouched wires kept, stops on a scan pin without access (T22, T24, T24E,
-  T25 and T27), and then routes every net again, which cost 43 and 66
+  T25, T27 and T28), and then routes every net again, which cost 43 and 66
   minutes in T27. The cause inside the router is not found.
+- The goals of release 2.0 in the sign-off configurations and own checks.
+- The top's spares took 1.42% of its placed cell area in a trial placement,
+  over the spare check's band of 0.7 to 1.4%; coverage of the spine at a
+  30 um reach needs 32 clusters.
 - The clean `make signoff` of release 2.0 and its release bars.
 
 Open at every release:
