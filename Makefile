@@ -64,7 +64,37 @@ $(SLICE_KEYS)/route.key: $(SLICE_KEYS)/grt.key FORCE
 	$(call stage_key,$<)
 
 $(SLICE_KEYS)/final.key: $(SLICE_KEYS)/route.key FORCE
-	$(call stage_key,$<)
+	$(call stage_key,$< $(FINAL_SCRIPTS) $(ROOT)/flow/iopmp_slice/eco.tcl,$(SLICE_FINAL_REACH) $(SLICE_FINAL_HELD))
+
+# the final stage repairs the routed level on its extracted wires and routes the nets that the repair changed with
+# every other net held, in up to four rounds; each round after the first routes the nets in markers of the round
+# before and the nets near them, and where markers remain after the fourth, or a round leaves no fewer than the one
+# before, every net is routed again
+FINAL_SCRIPTS = $(addprefix $(ROOT)/flow/common/,final_repair.tcl hold_repair.tcl final_route.tcl final_route_check.tcl final_fill.tcl)
+# a later round also routes every net with a wire this many um from a marker on a routed net; at 0.5 um a round on
+# the top routed 959 nets, which the router finished clean and the check then met with 120 markers against 79, and
+# the slice's second round routed 1,075 nets, so only the nets that touch a marker's box are added
+SLICE_FINAL_REACH = 0
+TOP_FINAL_REACH = 0
+# rounds that hold the untouched nets as special wiring, later rounds keeping them as regular wires; a round on the top
+# with regular wires met 11,962 violations in the router's second pass, so every round holds them
+SLICE_FINAL_HELD = 4
+TOP_FINAL_HELD = 4
+define final_stage
+	rm -f $(2)/results/final_* $(2)/results/6_1_fill.odb $(2)/logs/6_final_*.log $(2)/reports/6_final_*.rpt
+	$(1) run RUN_SCRIPT=$(ROOT)/flow/common/final_repair.tcl RUN_LOG_NAME_STEM=6_final_repair
+	for round in 1 2 3 4; do \
+	  test -f $(2)/results/final_routed.odb && break; \
+	  test $$round = 1 || test -f $(2)/results/final_nets_$$round.txt || break; \
+	  $(1) run RUN_SCRIPT=$(ROOT)/flow/common/final_route.tcl RUN_LOG_NAME_STEM=6_final_route_$$round FINAL_ROUND=$$round FINAL_HELD_ROUNDS=$(4) && \
+	  $(1) run RUN_SCRIPT=$(ROOT)/flow/common/final_route_check.tcl RUN_LOG_NAME_STEM=6_final_check_$$round FINAL_ROUND=$$round FINAL_REACH=$(3) || \
+	  exit 1; \
+	done
+	test -f $(2)/results/final_routed.odb || \
+	  $(1) run RUN_SCRIPT=$(ROOT)/flow/common/final_route.tcl RUN_LOG_NAME_STEM=6_final_route_all FINAL_ROUND=all FINAL_HELD_ROUNDS=$(4)
+	$(1) run RUN_SCRIPT=$(ROOT)/flow/common/final_fill.tcl RUN_LOG_NAME_STEM=6_final_fill
+	$(1) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+endef
 
 # views come from the routed slice once it exists, else from the placed one
 SLICE_VIEW_STAGE = $(if $(wildcard $(SLICE_DIR)/results/6_final.odb),final,detail)
@@ -104,7 +134,7 @@ $(SLICE_KEYS)/route.done: $(SLICE_KEYS)/route.key $(SLICE_KEYS)/grt.done
 	touch $@
 
 $(SLICE_KEYS)/final.done: $(SLICE_KEYS)/final.key $(SLICE_KEYS)/route.done
-	$(SLICE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call final_stage,$(SLICE),$(SLICE_DIR),$(SLICE_FINAL_REACH),$(SLICE_FINAL_HELD))
 	touch $@
 
 # views of the slice, one corner a session
@@ -195,7 +225,7 @@ $(TOP_KEYS)/route.key: $(TOP_KEYS)/grt.key FORCE
 	$(call stage_key,$<)
 
 $(TOP_KEYS)/final.key: $(TOP_KEYS)/route.key FORCE
-	$(call stage_key,$< $(ROOT)/flow/iopmp/eco.tcl)
+	$(call stage_key,$< $(FINAL_SCRIPTS) $(ROOT)/flow/iopmp/eco.tcl,$(TOP_FINAL_REACH) $(TOP_FINAL_HELD))
 
 $(TOP_KEYS)/cts.done: $(TOP_KEYS)/cts.key $(TOP_KEYS)/detail.done
 	$(TOP) do-4_1_cts do-4_cts
@@ -209,14 +239,8 @@ $(TOP_KEYS)/route.done: $(TOP_KEYS)/route.key $(TOP_KEYS)/grt.done
 	$(TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# the routed top gets its last setup, slew and hold repair as an ECO on the routed database, ahead of the final report;
-# where the router finds a pin without an access point (FLW-0976), the stage runs again with every wire cleared
-TOP_ECO = $(TOP) POST_DENSITY_FILL_TCL=$(ROOT)/flow/iopmp/eco.tcl ECO_DONT_USE='$(DONT_USE)'
 $(TOP_KEYS)/final.done: $(TOP_KEYS)/final.key $(TOP_KEYS)/route.done
-	rm -f $(TOP_DIR)/logs/6_1_fill_kept.log
-	$(TOP_ECO) do-6_1_fill || { grep -q FLW-0976 $(TOP_DIR)/logs/6_1_fill.log && \
-	  mv $(TOP_DIR)/logs/6_1_fill.log $(TOP_DIR)/logs/6_1_fill_kept.log && $(TOP_ECO) ECO_ROUTE_ALL=1 do-6_1_fill; }
-	$(TOP_ECO) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call final_stage,$(TOP),$(TOP_DIR),$(TOP_FINAL_REACH),$(TOP_FINAL_HELD))
 	touch $@
 
 synth-top: $(TOP_KEYS)/synth.done

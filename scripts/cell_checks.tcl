@@ -136,6 +136,14 @@ switch $check {
     judge slice $slice
     judge top $top
 
+    # release 2.0's goal for the top: at most half of release 1.1's 4,594 hold buffers and delay cells (7.78% of
+    # the top's cell area), that is 2,297 and 3.9%; the baseline top T28 has 4,495 (7.62%)
+    set top_hold_pct [percent [dict get $top hold_area] [dict get $top cell_area]]
+    if {[dict get $top hold] > 2297 || $top_hold_pct > 3.9} {
+      fail top_hold_goal "[dict get $top hold] hold buffers take $top_hold_pct% of the top's cell area, the goal\
+        is at most 2,297 and 3.9%"
+    }
+
     # flat total, only from the slice that the top was built with
     set copies [llength [slices_of $top_block]]
     if {!$copies} {
@@ -284,12 +292,17 @@ switch $check {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     switch $::env(CASE) {
-      hold {
-        # hold buffers of the flow's own master added until they take 11% of the cell area
+      hold - hold_goal {
+        # hold buffers of the flow's own master added until they take 11% of the cell area, or 4% for the goal
+        set share [expr {$::env(CASE) eq "hold" ? 0.11 : 0.04}]
         set figures [census $block]
         set buffer [[lindex [lmap inst [$block getInsts] {expr {[is_hold $inst] ? $inst : [continue]}}] 0] getMaster]
         set each [area $block $buffer]
-        set count [expr {int(ceil((0.11 * [dict get $figures cell_area] - [dict get $figures hold_area]) / (0.89 * $each)))}]
+        set count [expr {int(ceil(($share * [dict get $figures cell_area] - [dict get $figures hold_area]) / \
+          ((1 - $share) * $each)))}]
+        if {$::env(CASE) eq "hold_goal"} {
+          set count [expr {max($count, 2298 - [dict get $figures hold])}]
+        }
         set last 0
         foreach inst [$block getInsts] {
           if {[regexp {hold(\d+)$} [$inst getName] -> number]} {

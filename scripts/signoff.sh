@@ -81,8 +81,9 @@ grep -h "^SIGNOFF" "$logs/signoff-iopmp.log"
 grep -q "^SIGNOFF PASS" "$logs/signoff-iopmp.log" || status=1
 
 # flat timing reads both levels' sign-off output
+# release 2.0's goals on the flat design: +10 ps of setup and +5 ps of hold slack
 step flat-timing scripts/flat_timing --top build/signoff/iopmp --slice build/signoff/iopmp_slice \
-  --out build/signoff-own/flat
+  --out build/signoff-own/flat --setup-goal 10 --hold-goal 5
 step flat-timing-bad scripts/flat_timing --top build/signoff/iopmp --slice build/signoff/iopmp_slice \
   --out build/signoff-own/flat-bad --bad
 

@@ -67,3 +67,23 @@ name = ["scan_*"]
 modes = ["func"]
 input_pct = [0, 10]
 output_pct = [0, 10]
+
+# release 2.0's goals, against the baseline top T28 (release 2.0's base built with release 1.0's flow): spine cell
+# power 7.542 mW (136.302 mW, of which 128.760 mW in the slices), cell area 4,298.6 um2 against release 1.1's
+# 4,306.6 um2, setup +25.7 ps and hold +11.1 ps; the hold buffer goal is the project's cell check
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 6.788
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4306.6
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

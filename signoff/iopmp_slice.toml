@@ -51,3 +51,23 @@ output_pct = [0, 50]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
+
+# release 2.0's goals, against the baseline slice S13, which is release 1.1's slice database since the slice's
+# inputs are the same: cell power 3.809 mW (16.095 mW, of which 12.286 mW in the SRAMs), cell area 2,564.2 um2,
+# setup +13.2 ps and hold +7.8 ps
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 3.428
+
+[[goal]]
+figure = "cell_area_um2"
+max = 2564.2
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
