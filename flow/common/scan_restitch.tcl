@@ -72,10 +72,11 @@ proc restitch_trace {input_name output_name} {
   set flops {}
   set net [[$block findBTerm $input_name] getNet]
   while {true} {
-    # the next scan input, or the scan output, behind at most a few buffers
+    # the next scan input, or the scan output, behind buffers; the placement's repair drove the hop from the last
+    # spare flop of chain 0 to its port through more than six repeaters, so up to 64 are followed
     set found {}
     set nets [list $net]
-    for {set depth 0} {$depth < 6 && ![llength $found] && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 64 && ![llength $found] && [llength $nets]} {incr depth} {
       set further {}
       foreach candidate $nets {
         if {$output in [$candidate getBTerms]} {
