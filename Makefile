@@ -55,7 +55,7 @@ $(SLICE_KEYS)/detail.key: $(SLICE_KEYS)/place.key FORCE
 	$(call stage_key,$<)
 
 $(SLICE_KEYS)/cts.key: $(SLICE_KEYS)/detail.key FORCE
-	$(call stage_key,$< $(addprefix $(ROOT)/flow/iopmp_slice/,sram_clock.tcl clock.tcl) $(addprefix $(ROOT)/flow/common/,clock_sizing.tcl power_recovery.tcl hold_repair.tcl))
+	$(call stage_key,$< $(addprefix $(ROOT)/flow/iopmp_slice/,sram_clock.tcl clock.tcl) $(addprefix $(ROOT)/flow/common/,clock_sizing.tcl power_recovery.tcl hold_repair.tcl spare_clock.tcl))
 
 $(SLICE_KEYS)/grt.key: $(SLICE_KEYS)/cts.key FORCE
 	$(call stage_key,$<)
@@ -216,7 +216,7 @@ $(TOP_KEYS)/detail.done: $(TOP_KEYS)/detail.key $(TOP_KEYS)/place.done
 	touch $@
 
 $(TOP_KEYS)/cts.key: $(TOP_KEYS)/detail.key FORCE
-	$(call stage_key,$< $(addprefix $(ROOT)/flow/iopmp/,slice_clock.tcl clock.tcl) $(addprefix $(ROOT)/flow/common/,clock_sizing.tcl scan_restitch.tcl power_recovery.tcl hold_repair.tcl))
+	$(call stage_key,$< $(addprefix $(ROOT)/flow/iopmp/,slice_clock.tcl clock.tcl) $(addprefix $(ROOT)/flow/common/,clock_sizing.tcl scan_restitch.tcl power_recovery.tcl hold_repair.tcl spare_clock.tcl))
 
 $(TOP_KEYS)/grt.key: $(TOP_KEYS)/cts.key FORCE
 	$(call stage_key,$< $(ROOT)/flow/iopmp/route_layers.tcl)

@@ -1,3 +1,6 @@
+source $::env(FLOW_COMMON)/spare_clock.tcl
+spare_clock_attach
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -10,3 +10,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 utl::info FLW 940 "[llength $::slice_clock_pins] slice clock pins held out of the tree"
+
+source $::env(FLOW_COMMON)/spare_clock.tcl
+spare_clock_release

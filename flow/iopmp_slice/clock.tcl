@@ -1,3 +1,6 @@
+source $::env(FLOW_COMMON)/spare_clock.tcl
+spare_clock_attach
+
 source $::env(FLOW_COMMON)/clock_sizing.tcl
 size_clock_buffers
 

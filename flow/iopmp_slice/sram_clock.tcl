@@ -10,3 +10,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 utl::info FLW 970 "[llength $::sram_clock_pins] SRAM clock pins held out of the tree"
+
+source $::env(FLOW_COMMON)/spare_clock.tcl
+spare_clock_release
