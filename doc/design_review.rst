@@ -219,8 +219,10 @@ not been made yet, the column says so.
      - Rounds are incremental (a clean routed net is held next round, only
        nets in markers are routed again), at most four, with the route of
        every net as the recorded fallback.
-     - the final stage at both levels in the clean run of release 2.0, not
-       made yet
+     - run S21: held rounds of 194 and 80 nets left 45 and 63 markers,
+       and the fallback ran and was recorded (``final_route.txt``); trials
+       S21G with guards on more layers left 33 and 40. The rounds do not
+       yet converge; open
    * - N3
      - A hop inside one leaf keeps about 19 ps of hold at FF against the
        15 ps margin, a hop between leaves loses 5% of its non-common clock
@@ -250,7 +252,11 @@ not been made yet, the column says so.
      - Spare flops are scan flops clocked from the nearest leaf and
        stitched into the chains. Spares are physical cells of the layout,
        absent from the RTL and the synthesized netlist.
-     - not made yet
+     - ``scripts/spare_check`` and its four bad copies in CI on the placed
+       slice and in ``make signoff`` at both levels; S21's final database
+       passes (1.005%), T32 passes at global route (1.305%); the spare
+       flops' clock is open (T32: clocked from the root during the tree
+       stage, they deepened the ungated tree)
    * - N6
      - A block power target of 218 mW needed the spine's own power to fall
        to 6.8 mW, which the plan did not state.

@@ -884,3 +884,71 @@ first, so that a hop between leaves mostly captures no later than it
 launches. A hop inside one leaf keeps at least 15 ps of hold at FF, and a
 hop between leaves loses 5% of the clock path that the two do not share.
 
+
+Spare cells
+-----------
+
+Both levels carry spare cells for later metal-only changes
+(``flow/common/spares.tcl``, sourced in the slice's placement hook and in the
+top's fence stage, before detailed placement). A cluster holds twelve cells
+in two rows: NAND2x1, NOR2x1, AOI22x1, OAI22x1, XNOR2x1, two INVx1, BUFx2, two
+scan flops of the level's own SDFH master, TIELOx1 and TIEHIx1, all in the
+level's own threshold flavour. The cells are named ``spare_<cluster>_<cell>``
+and placed FIRM, and the resizer is told not to touch them.
+
+Clusters are chosen by a greedy cover of sample points spaced 3.24 um along
+every twelfth row wherever cells stand within about 16 um, so that every
+cell has a cluster within 30 um (27 um in the choice, for the snap to sites).
+At the top the spares stand in the spine and the south block, since the
+slices fill both columns. More clusters are added where the logic is
+densest, at least 15 um from any other, until the spares reach 1% of the cell
+area.
+
+Every gate input is tied by a tie cell of its own cluster and every gate
+output is open. The spare flops are held off the clock while the tree is
+built and then take the register leaf, below the clock pin through buffers
+alone, whose driver is nearest (``flow/common/spare_clock.tcl``), so that
+they do not stretch the ungated register tree. Their scan enable comes from
+``scan_en``, and they are stitched into the level's chains, so that the shift
+test reaches them. The hand-off lists
+each spare with its cell and place (``*_spares.csv``).
+
+``scripts/spare_check`` reads a level's database and checks names and
+masters, tied inputs, open outputs, FIRM places on sites without overlap,
+cluster size, a cluster within 30 um of every cell, and the spares' share of
+the cell area between 0.7% and 1.4%. Its ``--bad`` run makes four copies
+(an input untied, an output connected, a cluster removed, a cell moved
+away), each of which must fail its rule.
+
+Final stage
+-----------
+
+Both levels end with a repair on the extracted wires of the routed
+database, then route only what the repair changed, with every other wire
+held (``flow/common/final_repair.tcl``, ``final_route.tcl``,
+``final_route_check.tcl``, ``final_fill.tcl``).
+
+- The repair reads the extraction of the routed level (the cuts given the
+  platform's resistance), sets placement estimates for the nets that it
+  touches, and runs the level's own repair (``flow/iopmp_slice/eco.tcl``,
+  ``flow/iopmp/eco.tcl``): slew and capacitance with 20% margins, setup, then
+  the two-call hold repair. Only added or changed cells are legalized.
+- The nets to route are those whose pins changed, the nets of every added,
+  resized or moved cell, and the untouched nets with M1 or M2 wire over a
+  changed cell, whose pins would otherwise lose their access.
+- A round routes its nets with every other net held as special wiring,
+  the M3 line ends of held wires guarded against the end-of-line and corner
+  rules that the router does not apply to special wiring, and stops after the
+  guide passes. The router's own check then runs in a session of its own
+  with every wire regular, in 40 um windows around the routed wires.
+- A routed net in no marker is held in the next round. The nets of each
+  marker that touches a routed net, and the nets whose wires touch its box,
+  are routed again. Markers between untouched nets alone are left, as in
+  every fully routed database.
+- At most four rounds run. A round that leaves no fewer markers than the
+  round before stops them. Where markers remain, every net is routed again
+  from the repaired placement, which is the fallback.
+- ``final_route.txt`` in the level's results records the repair's cells and
+  nets, each round's nets, router time and markers, the method that ran
+  (``held``, ``full`` or ``none``), ``nets_rerouted`` and the router's total
+  time.

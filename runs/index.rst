@@ -647,6 +647,61 @@ hold is not meaningful. Area is standard-cell area without macros.
      - 
      - 2,598.7
      - :doc:`recovery`
+   * - S21
+     - slice
+     - ``1ee40c4``
+     - release 2.0's flow to GDS: final stage's held rounds left 45 and 63 markers, every net routed again; sign-off fails ``slack``, ``goals`` and ``record``
+     - -2.9
+     - -2.9
+     - +9.1 (FF)
+     - 0
+     - sign-off DRC, LVS and routing clean
+     - 2,577.2 (25.9 of spares)
+     - :doc:`recovery`
+   * - S21G
+     - slice
+     - ``1ee40c4``
+     - trials of the final stage's round 1 on S21's repaired placement with guards on the held M4 and M5 line ends: 33 and 40 markers against 45
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`recovery`
+   * - T32
+     - top
+     - ``8b8d228``
+     - release 2.0's flow: detailed route reached; 2,111 hold cells at global route, 1,473 of them from the spare flops' effect on the ungated tree
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 3,967.7 at global route (51.8 of spares)
+     - :doc:`recovery`
+   * - T33
+     - top
+     - ``79f23c0``
+     - trial from T32's placement to global route: spare flops held off the tree; 774 hold cells against T32's 2,111
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`recovery`
+   * - S22
+     - slice
+     - ``79f23c0``
+     - trial from S21's placement to global route: spare flops held off the tree; 538 hold cells against S21's 460
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`recovery`
    * - M1
      - both
      - ``e4d5e31``

@@ -136,9 +136,61 @@ block's power fell by 96.4 mW, the 12 mW a slice that the old limits added,
 and the static IR drop is 0.86% (6.04 mV) against release 1.1's 1.51%. The
 spine's cell power (``power_mw - macro_power_mw``) is 7.542 mW: clock network
 3.372, flops 1.798, repeaters 1.352, other logic 0.646 and the 4,495 hold
-buffers 0.374. Flat timing and the hold-buffer classes were not run on T28,
-and ``runs/signoff.csv`` was not recorded again, since release 2.0 will
-change these figures.
+buffers 0.374. ``runs/signoff.csv`` was not recorded again, since release
+2.0 will change these figures.
+
+``scripts/flat_timing`` on T28's and S13's sign-off output, with release
+2.0's goals of +10 ps setup and +5 ps hold (``--setup-goal 10 --hold-goal
+5``, 4 threads), found one miss, a slice output over its budget:
+
+.. code-block:: text
+
+   MISS func SS: u_slice_6/result_entry[60] gives latest 157.6 ps against the slice's budget of 160.0 ps, 2.4 ps over
+   setup_slack_func_SS_ps=33.8   hold_slack_func_FF_ps=7.8
+   clk_insertion_max_func_SS_ps=541.7   clk_spread_func_SS_ps=68.2   clk_spread_func_FF_ps=62.1
+   slice_input_budget_margin_func_FF_ps=0.2   slice_output_budget_margin_func_SS_ps=-2.4
+
+Both slack goals hold flat. The slice's output budget at SS and its input
+budget at FF (0.2 ps left) are the tightest figures, which release 2.0's top
+tree moves.
+
+``scripts/hold_classes`` on T28's routed database at FF, with its extracted
+parasitics and the slice's fast view, counted its 4,495 hold buffers by
+class:
+
+.. list-table:: T28's hold buffers by class (FF, extracted)
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Area um2
+     - Worst hold
+     - Endpoints mostly in
+   * - scan input
+     - 2,983
+     - 217.5
+     - 11.7 ps
+     - source table 1,659, merge 267
+   * - port buffer register
+     - 1,311
+     - 95.6
+     - 14.0 ps
+     - the four port buffers, 259 to 382 each
+   * - slice input
+     - 72
+     - 5.3
+     - 18.5 ps
+     - slice 0, 61
+   * - other
+     - 129
+     - 9.4
+     - 11.1 ps
+     - ring node 86, delay line 28
+
+The worst port buffer path launches at a register clocked at 264.7 ps and
+captures at one clocked at 296.5 ps, behind a gated subtree; the worst scan
+hop captures at a merge register behind a leaf pad, at 313.9 ps against a
+launch at 258.0 ps.
 
 .. list-table:: Release 1.1 against the baseline
    :header-rows: 1
@@ -325,9 +377,154 @@ signoff/iopmp_slice.toml --only design,bench,mutants``): the control draw is
 15 of 20, as before, and sign-off set aside four mutants that change only a
 RAM's idle pins.
 
-Not yet run
------------
+Release 2.0's flow to GDS: S21 and T32
+--------------------------------------
 
-No trial has been routed. The spare cells, the final stage of N2, the clean
-run of release 2.0 and its sign-off runs are still to come, and so are the
-goals in the sign-off configurations.
+S21 and T32 are the first slice and top built to the end with release 2.0's
+flow, spares and final stage included, by ``make route-slice``, ``make
+gds-slice`` and ``make views-slice gds-top`` with 8 threads in an empty
+build folder. The flow is ``1ee40c4`` for S21 and ``8b8d228`` for T32, whose
+tree stage first stopped at ``1ee40c4`` (FLW-1001: the restitch traced no
+further than six repeaters, and the hop from chain 0's last spare flop to its
+port had more).
+
+The slice reached its routed database in 70 minutes (detailed route 19
+minutes). Its final stage:
+
+.. code-block:: text
+
+   extracted before the repair: setup -1.79 ps, hold +4.24 ps
+   repair cells_changed 46 cells_removed 0 nets 194     (105 of them untouched nets with M2 over a changed cell)
+   round 1 nets 194 router_s 688    router's last pass 2 violations, check 45 markers
+   round 2 nets 80 router_s 550     router's last pass 51 violations, check 63 markers
+   [INFO FLW-1022] round 2 left 63 markers against 45 before it, so every net is routed again
+   round all nets 24546 router_s 1254
+   method full  nets_rerouted 24546  router_s 2492
+   extracted after the stage: setup -2.90 ps, hold +7.89 ps
+
+The held rounds did not converge, and the route of every net moved the
+slack that the repair had made (+16.9 ps on its estimates) to -2.9 ps. A
+first start of the stage, which also routed every net with a wire within 0.5
+um of a marker, gave round 2 1,075 nets and 14,750 violations in the
+router's first pass, and was stopped.
+
+Every one of round 1's 45 markers lies between a routed net and a held one:
+16 corner spacings on M2, 18 end-of-line keep-outs on M4 and M5, 4
+end-of-line spacings on M4 and M5, and 7 others. M3, whose held line ends
+carry guard shapes, has one. The router applies no end-of-line or corner
+rule between its wires and special wiring, so it finishes a round clean
+against held wires that the check, with every wire regular, then meets.
+Guards on the held M4 and M5 line ends as well, tried on S21's repaired
+placement with 3 threads, moved the markers of round 1 as follows:
+
+.. list-table:: Round 1 on S21's repaired placement by guard set
+   :header-rows: 1
+
+   * - Guards on held line ends
+     - Router's last pass
+     - Markers on routed nets
+   * - M3: 13 nm longer, caps 3 nm wider (the flow)
+     - 2
+     - 45
+   * - and M4, M5: 24 nm longer, caps 17 nm wider
+     - 119
+     - 33
+   * - and M4, M5: 24 nm longer, caps 1 nm wider
+     - 249
+     - 40
+   * - either of the two with caps on M2 as well
+     - 628 and 737 after 4 and 5 passes, stopped
+     - not checked
+
+On the top, from the earlier trial's round 4 database, a round that also
+routed every net with a wire within 0.5 um of a marker (959 nets) finished
+clean in the router's session after 827 s, and the check found 120 markers
+on routed nets against the 79 of the round before. A round with the
+untouched wires kept regular instead of held met 11,962 violations in the
+router's second pass with 19.7 GB in use, and was stopped.
+
+S21's sign-off (``signoff run signoff/iopmp_slice.toml -j 4``, 18 minutes):
+
+.. code-block:: text
+
+   FAIL  slack   fail setup/func/SS: -0.002896 ns (at least 0), g_stage[3].u_stage/u_sram/u_ram/rd_out[224]
+                 to g_stage[3].u_stage/tail[1]$_DFF_P_/D; 1 of 3110 endpoints miss
+   FAIL  goals   fail cell_power_mw: 3.59 (at most 3.428)
+                 fail cell_area_um2: 2577.2 (at most 2564.2)
+                 fail setup_slack_ns: -0.002896 (at least 0.01)
+   FAIL  record  fail power_mw: 15.871, recorded as 28.132 (within 0.563)
+   SIGNOFF FAIL iopmp_slice (not signed off): 26 passed; failed: slack, goals, record
+
+Every other check passed, DRC, LVS, routing, IR drop (0.269%), the bench,
+mutants, coverage and the gate-level runs included. Hold is +9.1 ps.
+
+.. list-table:: Slice cell power on its own workload (TT, mW)
+   :header-rows: 1
+
+   * - Group
+     - S13 (baseline)
+     - S21
+   * - clock
+     - 0.953
+     - 0.832
+   * - sequential
+     - 0.738
+     - 0.777
+   * - combinational
+     - 2.118
+     - 1.981
+   * - cells (``power_mw - macro_power_mw``)
+     - 3.809
+     - 3.590 (94.3%)
+   * - SRAMs
+     - 12.286
+     - 12.281
+
+S21's 2,577.2 um2 of cells hold 25.9 um2 of spares (16 clusters, 192
+cells, 1.005% of the cell area; ``scripts/spare_check`` passes on the final
+database), so the slice's own cells take 2,551.3 um2. The 32 spare flops add
+to the sequential group.
+
+T32 reached global route at ``8b8d228`` with these figures from the flow's
+logs and the own scripts:
+
+.. code-block:: text
+
+   [INFO FLW-1006] chain scan_in[0] after: 4107 hops, 190 under the 15 ps margin, 4 under 0, worst -581.1 ps
+   [INFO FLW-1009] 685 of 792 clock buffers from BUFx12f_ASAP7_75t_L to BUFx4f_ASAP7_75t_L
+   [INFO FLW-1008] power recovery: 1620 cells downsized in their own flavour, 546 swaps of flavour alone undone
+   global route: repair_timing -hold_margin 15 inserted 1357 hold buffers
+   spare_check: 32 clusters, 51.79 um2, 1.305% of 3,967.7 um2 of cells, every check passed
+
+``scripts/hold_classes`` on T32's global route (FF, placement wires) counts
+2,111 hold cells against T31's 802: 217 on scan inputs, 420 on port buffer
+registers, 1 on a slice input and 1,473 in the other class, 928 of them into
+the source table's and 417 into the sequencer's ungated registers, whose
+worst path captures at 378.2 ps against a launch at 263.7 ps. The cause is
+the spare flops: placed on the root clock net, the top's 64 joined the
+ungated register tree, whose sinks grew from 391 to 455, and the builder
+made it 6 to 7 levels deep with 287 um of wire a sink, where the trials from
+T28's placement had 2 to 3 levels and 72 um. The flow at ``79f23c0`` holds the spare flops off the clock while the
+tree is built and then puts each on the register leaf whose driver is
+nearest (``flow/common/spare_clock.tcl``).
+
+T33 and S22 are that change's trials, the tree stage and global route run
+from T32's and S21's placed databases with 4 and 3 threads (the ORFS steps
+called directly in a folder of their own; the scripts carried one more
+branch, for clock gate cells, which found none, since the flow bars them):
+
+.. code-block:: text
+
+   T33 [INFO FLW-1026] 64 spare flops on the nearest of 140 leaves, the farthest 456.4 um from its leaf driver
+       clk_regs: 391 sinks, depth 2 to 3, 72.1 um of wire a sink
+       hold cells: tree stage 2 + 101, global route 89 (T32: 93 + 59, then 1,357)
+       hold_classes at global route: 774 (scan 225, port buffer 371, slice input 65, other 113)
+       spare_check passes, 1.337% of the cell area
+   S22 [INFO FLW-1026] 32 spare flops on the nearest of 15 leaves, the farthest 41.8 um from its leaf driver
+       hold cells: tree stage 83 + 420, global route 35 (S21: 95 + 345, then 20)
+       spare_check passes, 1.007%
+
+The top's farthest spare flops hang on leaves up to 456 um away, and their
+clock pins see up to 182 ps of slew on placement wires, against about 40 ps
+on the registers; a leaf buffer of their own near such clusters is not made
+yet.

@@ -22,7 +22,7 @@ four pair taps (red).
 |---|---|---|---|---|
 | 1.0 | `62a823a` | first layout, signed off | slice S10, top T25 ([runs/make_signoff.rst](runs/make_signoff.rst)) | `make signoff` at `62a823a` |
 | 1.1 | `0927e90` | release 1.0 with the 4 KB page rule added by an ECO on the routed top, signed off | S12, T27, T27Q ([runs/page_eco.rst](runs/page_eco.rst)) | `make signoff` at `0927e90` |
-| 2.0 | main, not released | a new layout of release 1.1's function that gives back the top's hold-buffer area and cell power and carries spare cells | trials to global route, T31 and S20 ([runs/recovery.rst](runs/recovery.rst)) | `make signoff` on main |
+| 2.0 | main, not released | a new layout of release 1.1's function that gives back the top's hold-buffer area and cell power and carries spare cells | baseline S13, T28; trials T29 to T31, S14 to S20; first builds to the end S21, T32 ([runs/recovery.rst](runs/recovery.rst)) | `make signoff` on main |
 
 Release 1.1 is what integration holds. A clean `make signoff` of `62a823a`
 built both levels from a fresh clone to GDS in 4 hours 33 minutes and ended
@@ -45,15 +45,20 @@ are release 1.0's (S10 and T25 at `62a823a`), measured under the old limits;
 release 1.1 kept them (setup +33.8 ps, hold +10.2 ps at the top and +7.8 ps
 flat, hold buffers 7.78%, IR drop 1.51%).
 
-Release 2.0's flow on main has been run to global route only, from the
-baseline's placement (run record [runs/recovery.rst](runs/recovery.rst)).
-There the top (T31) has 802 hold cells against the baseline's 4,449, 4,018.5
-um2 of cells against 4,497.8, and 11.4% less spine cell power on the
-workload. The slice (S20) has 21.7 um2 less cell area and 0.20 mW less clock
-power than the baseline at global route; its cell power on its own workload
-activity waits for a sign-off run, because its RTL now holds the SRAMs' write
-data still. No release 2.0 layout has been routed, so what `make signoff`
-builds on main is not yet measured.
+Release 2.0's flow on main (`1ee40c4` for the slice, `8b8d228` for the
+top) has built the slice S21 to GDS and the top T32 through its detailed
+route; T32's final stage was still running when these records were written
+([runs/recovery.rst](runs/recovery.rst)). S21's sign-off passed every check
+but three: `slack` (setup -2.9 ps at one SRAM output path, after the final
+stage's fallback routed every net again), `goals` (cell power 3.590 mW, 94.3%
+of the baseline's 3.809 against a goal of 90%; cell area 2,577.2 um2 with
+25.9 um2 of spares against 2,564.2; setup) and `record`. At global route T32
+has 2,111 hold cells, 1,473 of them on paths into the ungated registers,
+whose tree the spare flops had deepened from 2 to 3 levels to 6 to 7. The
+flow at `79f23c0` holds the spare flops off the clock while the tree is
+built and then puts each on its nearest register leaf
+(`flow/common/spare_clock.tcl`); in a trial to global route from T32's
+placement (T33) the top has 774 hold cells.
 
 The plan's cell counts compare with the synthesized netlists; the placed
 counts add repeaters, the clock trees and hold buffers, and are given apart.
@@ -73,35 +78,44 @@ and the pin plan, the page rule with its ECO (review rows E1 to E5), and the
 clean `make signoff` of each release with its times by step.
 
 Release 2.0, done so far: the base with the page rule in its RTL and the
-frozen testbench and model; the baseline under the corrected limits (S13 and T28,
-with the block's power at 136.3 mW against 232.68); the power and hold-buffer breakdown scripts; the spine's chains
-stitched again along the built tree, the hold repair in two calls, the power
-recovery in each cell's own flavour, the leaf clock buffers sized to their
-loads and the write data held still, each judged at global route; spare
-cells at both levels with their own check (in CI on the placed slice) and
-their hand-off list.
+frozen testbench and model; the baseline under the corrected limits (S13 and
+T28, with the block's power at 136.3 mW against 232.68), with T28's flat
+timing and hold-buffer classes; the power and hold-buffer breakdown scripts;
+the spine's chains stitched again along the built tree, the hold repair in
+two calls, the power recovery in each cell's own flavour, the leaf clock
+buffers sized to their loads and the write data held still; spare cells at
+both levels with their own check and their hand-off list; the final stage
+at both levels (held-wire rounds, the route of every net as the recorded
+fallback); the goals in both sign-off configurations, the top's hold-buffer
+goal in the cell checks (T28 fails it with 4,495) and the flat slack goals
+in flat timing.
 
 Open for release 2.0:
 
-- Flat timing and the hold-buffer classes of the baseline top T28, whose
-  sign-off under the corrected limits passed every check but `record` and
-  `levels` (setup +25.7 ps, hold +11.1 ps, 136.3 mW for the block, IR drop
-  0.86%); `runs/signoff.csv` is recorded again only for release 2.0.
+- The final stage's held rounds do not converge: in S21 45 and then 63
+  markers, all between a routed and a held net on the rules that the router
+  does not apply to special wiring (corner spacing on M2, end-of-line rules
+  on M4 and M5), so the stage fell back to the route of every net, which
+  took S21's setup slack from +16.9 ps (the repair's estimate) to -2.9 ps.
+  Guards on the held M4 and M5 line ends lowered round 1's markers from 45 to
+  33 only. The fallback also makes a clean run of both levels longer than a
+  working day.
+- S21's setup slack (-2.9 ps) and goals: slice cell power 94.3% of the
+  baseline (goal 90%), cell area 2,577.2 um2 with spares (goal 2,564.2).
+- The spare flops' clock: on the root net during the tree stage they
+  deepened the top's ungated register tree and drew 1,473 hold buffers at
+  T32's global route. Held off the tree (`79f23c0`), the trial T33 has 774
+  hold cells at global route, but the farthest spare flops hang on leaves up
+  to 456 um away with up to 182 ps of clock slew; this is judged in trials to
+  global route only. The spares take 1.305% of T32's cell area and 1.337% of
+  T33's at global route.
+- T32's final stage and sign-off, spine cell power at 90% of T28's, the top's
+  hold buffers at 2,297 and 3.9%, and flat timing of release 2.0.
 - The port buffer class: its registers stand behind gated subtrees that the
   tree builder makes deeper than the ungated leaves, and delay cells still
-  fix it.
-- Cell power at most 90% of the baseline at each level, judged at sign-off;
-  the slice's cell area with its spares at most release 1.1's 2,564.2 um2.
-- A final stage at both levels that routes only the nets that it changed,
-  with every other net held. Today the top's final stage routes with
-  untouched wires kept, stops on a scan pin without access (T22, T24, T24E,
-  T25, T27 and T28), and then routes every net again, which cost 43 and 66
-  minutes in T27. The cause inside the router is not found.
-- The goals of release 2.0 in the sign-off configurations and own checks.
-- The top's spares took 1.42% of its placed cell area in a trial placement,
-  over the spare check's band of 0.7 to 1.4%; coverage of the spine at a
-  30 um reach needs 32 clusters.
-- The clean `make signoff` of release 2.0 and its release bars.
+  fix it (420 hold cells in T32 at global route).
+- The clean `make signoff` of release 2.0 and its release bars;
+  `runs/signoff.csv` is recorded again only for release 2.0.
 
 Open at every release:
 
@@ -123,13 +137,17 @@ and KLayout's Python module (`$PYTHON_EXE`).
 The sign-off command does not judge flat timing across the levels, the clock
 targets across the levels, the slice's port budgets in its eight placed
 contexts, the hold-buffer and SLVT shares, the channels, the scan chains or
-the four-state start-up. The project's own scripts measure these, each in
-`make signoff`, and each is seen to refuse a bad input that it makes itself:
-`scripts/flat_timing` (flat timing at SS and FF in both modes, the clock
-arrival table with the sinks that set each spread, insertion, skew, the
-per-context port budget table, and the worst paths through pins that a change
-names), `scripts/cell_checks` (hold buffers, SLVT,
-channels, the slice's start), `scripts/scan_shift_sim` (every chain),
+the four-state start-up, the spare cells or the goals that flat timing and
+the top's hold buffers carry. The project's own scripts measure these, each
+in `make signoff`, and each is seen to refuse a bad input that it makes
+itself: `scripts/flat_timing` (flat timing at SS and FF in both modes, the
+clock arrival table with the sinks that set each spread, insertion, skew, the
+per-context port budget table, the worst paths through pins that a change
+names, and with `--setup-goal` and `--hold-goal` release 2.0's flat slack
+goals), `scripts/cell_checks` (hold buffers, SLVT, channels, the slice's
+start, and the top's hold-buffer goal), `scripts/spare_check` (names, ties,
+open outputs, places, reach and share of the spares),
+`scripts/scan_shift_sim` (every chain),
 `scripts/xcheck` (no unknown control output after each reset) and `make
 formal` (the proofs that two surviving control mutants change no port, which
 need SymbiYosys with z3 and abc).
