@@ -524,6 +524,21 @@ branch, for clock gate cells, which found none, since the flow bars them):
        hold cells: tree stage 83 + 420, global route 35 (S21: 95 + 345, then 20)
        spare_check passes, 1.007%
 
+``scripts/cell_checks`` on S21's final database with T33's global route
+passes, with 774 hold cells taking 1.70% of the top's cell area; its
+``--bad`` run refused every case, the new one among them (``bad case: 1524
+hold buffers (HB4xp67_ASAP7_75t_R) added`` and ``FAIL top_hold_goal: 2298
+hold buffers take 5.49% of the top's cell area``). On T28's final database
+the goal fails as it should, with 4,495 hold buffers and 7.62%.
+
+T32's detailed route took 70 minutes and ended clean. Its final stage's
+repair started from -10.71 ps of setup and +6.17 ps of hold on the extracted
+wires, fixed 195 slew violations with 208 buffers in 158 nets, then left
+setup at -66.8 ps on ``scan_out[0]`` on its estimates, and added 61 hold
+buffers: 380 cells changed, and 1,039 nets (349 of them untouched nets with
+M2 over a changed cell) went to round 1. The stage was still in round 1
+when the records were written.
+
 The top's farthest spare flops hang on leaves up to 456 um away, and their
 clock pins see up to 182 ps of slew on placement wires, against about 40 ps
 on the registers; a leaf buffer of their own near such clusters is not made
