@@ -672,7 +672,7 @@ hold is not meaningful. Area is standard-cell area without macros.
    * - T32
      - top
      - ``8b8d228``
-     - release 2.0's flow: detailed route reached; 2,111 hold cells at global route, 1,473 of them from the spare flops' effect on the ungated tree
+     - release 2.0's flow: detailed route clean in 70 minutes; final stage's held rounds left 176 and 193 markers, its route of every net not finished; 2,111 hold cells at global route, 1,473 of them from the spare flops' effect on the ungated tree
      - 
      - 
      - 

@@ -536,8 +536,16 @@ repair started from -10.71 ps of setup and +6.17 ps of hold on the extracted
 wires, fixed 195 slew violations with 208 buffers in 158 nets, then left
 setup at -66.8 ps on ``scan_out[0]`` on its estimates, and added 61 hold
 buffers: 380 cells changed, and 1,039 nets (349 of them untouched nets with
-M2 over a changed cell) went to round 1. The stage was still in round 1
-when the records were written.
+M2 over a changed cell) went to round 1:
+
+.. code-block:: text
+
+   round 1 nets 1039 router_s 1084    router's last pass 83 violations, check 176 markers
+   round 2 nets 249 router_s 729      check 193 markers
+   [INFO FLW-1022] round 2 left 193 markers against 176 before it, so every net is routed again
+
+The route of every net started at 19:16 and was still running when these
+records were written, so T32 has no final database, sign-off or flat timing.
 
 The top's farthest spare flops hang on leaves up to 456 um away, and their
 clock pins see up to 182 ps of slew on placement wires, against about 40 ps

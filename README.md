@@ -47,7 +47,8 @@ flat, hold buffers 7.78%, IR drop 1.51%).
 
 Release 2.0's flow on main (`1ee40c4` for the slice, `8b8d228` for the
 top) has built the slice S21 to GDS and the top T32 through its detailed
-route; T32's final stage was still running when these records were written
+route, whose final stage's held rounds left 176 and then 193 markers and
+whose route of every net was still running when these records were written
 ([runs/recovery.rst](runs/recovery.rst)). S21's sign-off passed every check
 but three: `slack` (setup -2.9 ps at one SRAM output path, after the final
 stage's fallback routed every net again), `goals` (cell power 3.590 mW, 94.3%
