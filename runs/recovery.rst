@@ -436,7 +436,12 @@ placement with 3 threads, moved the markers of round 1 as follows:
      - 628 and 737 after 4 and 5 passes, stopped
      - not checked
 
-On the top, from the earlier trial's round 4 database, a round that also
+The stage was first tried in a clone of ``cc00e11`` with its scripts, on
+routed databases of the base flow. There the slice's repair changed 21 cells
+and the rounds converged: 59 nets and 9 markers, 7 nets and 4, 2 nets and
+none, 1,151 s of router time in all. The top's repair changed 38 cells, and
+four rounds of 153, 59, 55 and 57 nets left 60, 58, 67 and 79 markers. On
+the top, from that trial's round 4 database, a round that also
 routed every net with a wire within 0.5 um of a marker (959 nets) finished
 clean in the router's session after 827 s, and the check found 120 markers
 on routed nets against the 79 of the round before. A round with the
