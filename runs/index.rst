@@ -702,6 +702,17 @@ hold is not meaningful. Area is standard-cell area without macros.
      - 
      - 
      - :doc:`recovery`
+   * - T34
+     - top
+     - ``79f23c0`` with a trial change
+     - trial from T32's placement to global route: spare flops on a clock branch of their own; up to 301 ps of slew at their clock pins, not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`recovery`
    * - M1
      - both
      - ``e4d5e31``

@@ -555,4 +555,9 @@ records were written, so T32 has no final database, sign-off or flat timing.
 The top's farthest spare flops hang on leaves up to 456 um away, and their
 clock pins see up to 182 ps of slew on placement wires, against about 40 ps
 on the registers; a leaf buffer of their own near such clusters is not made
-yet.
+yet. T34, a trial of the other way from the same placement, put the spare
+flops on a net of their own below one buffer at the clock pin and let the
+tree builder make their tree: it built 6 levels with 510 um of wire a sink
+and no leaf buffer, the spare flops' clock pins saw up to 301 ps of slew,
+and the hold repairs inserted 318 + 39 cells in the tree stage and 12 at
+global route, against T33's 103 and 89. The flow keeps T33's way.
