@@ -553,8 +553,8 @@ The route of every net started at 19:16 and was still running when these
 records were written, so T32 has no final database, sign-off or flat timing.
 
 The top's farthest spare flops hang on leaves up to 456 um away, and their
-clock pins see up to 182 ps of slew on placement wires, against about 40 ps
-on the registers; a leaf buffer of their own near such clusters is not made
+clock pins see up to 182 ps of slew on placement wires, against the 40 ps
+to which the flow sizes its leaf buffers; a leaf buffer of their own near such clusters is not made
 yet. T34, a trial of the other way from the same placement, put the spare
 flops on a net of their own below one buffer at the clock pin and let the
 tree builder make their tree: it built 6 levels with 510 um of wire a sink
