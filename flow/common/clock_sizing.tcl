@@ -1,7 +1,9 @@
 # the tree builder puts its one buffer type on every level, and most of its leaf buffers drive a few clock pins, so
 # each leaf buffer takes the smallest size that keeps its output slew within CLOCK_SLEW_PS at the slow corner; the
-# levels above keep their size, because sizing them too gave the slice 70 ps of spread at global route against 42
-proc size_clock_buffers {} {
+# levels above keep their size, because sizing them too gave the slice 70 ps of spread at global route against 42;
+# with delay set, the tree builder's delay buffers are sized the same way, since each BUFx12f of a delay chain draws
+# about 6 uW at TT and drives one buffer input
+proc size_clock_buffers {{delay 0}} {
   set sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
   set limit $::env(CLOCK_SLEW_PS)
   set resized {}
@@ -22,7 +24,7 @@ proc size_clock_buffers {} {
         set leaf 0
       }
     }
-    if {$leaf} {
+    if {$leaf || ($delay && [string match delaybuf_* [$db_inst getName]])} {
       lappend buffers [list $inst $db_inst [get_pins -of_objects $inst -filter "direction == output"]]
     }
   }

@@ -38,6 +38,10 @@ export MACRO_ROWS_HALO_Y = 1
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# repair sees estimated wires, and T32 came out of detailed route with 151 slew violations against 38 that repair
+# had found at global route, which its final stage then repaired with 208 buffers
+export SLEW_MARGIN = 20
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl

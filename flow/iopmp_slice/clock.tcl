@@ -2,7 +2,7 @@ source $::env(FLOW_COMMON)/spare_clock.tcl
 spare_clock_attach
 
 source $::env(FLOW_COMMON)/clock_sizing.tcl
-size_clock_buffers
+size_clock_buffers 1
 
 # nets of the ungated tree: the root and whatever its buffers and inverters drive
 set block [ord::get_db_block]

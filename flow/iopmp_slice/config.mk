@@ -42,9 +42,10 @@ export PRE_CTS_TCL = $(BLOCK_FLOW)/sram_clock.tcl
 export PLACE_DENSITY = 0.62
 
 # the tree builder takes the clock gates for macros: small clusters keep each gate's input wire short, and BUFx12f
-# gives about 30 ps less insertion than its default BUFx24 at the slow corner
+# gives about 30 ps less insertion than its default BUFx24 at the slow corner; its 85 dummy loads drew 87 uW of the
+# clock group at TT for 6 ps of spread at global route, so it places none
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 4 -macro_clustering_max_diameter 25 \
-  -buf_list BUFx12f_ASAP7_75t_L
+  -buf_list BUFx12f_ASAP7_75t_L -dont_use_dummy_load
 
 # repair sees estimated wires, and a few routed nets came out up to 5% over the slew limit, so it keeps a margin
 export SLEW_MARGIN = 20
