@@ -1,5 +1,5 @@
-# the router's own check of a round, in a session of its own, since the routing session still sees the held nets as
-# special wiring and reports nothing against them
+# the router's own check of a round, in a session of its own with every wire regular, which also sees what the
+# routing session's markers leave out
 set round $::env(FINAL_ROUND)
 read_db $::env(RESULTS_DIR)/final_routed_$round.odb
 set block [ord::get_db_block]
