@@ -76,8 +76,8 @@ FINAL_SCRIPTS = $(addprefix $(ROOT)/flow/common/,final_repair.tcl hold_repair.tc
 # the slice's second round routed 1,075 nets, so only the nets that touch a marker's box are added
 SLICE_FINAL_REACH = 0
 TOP_FINAL_REACH = 0
-# rounds that hold the untouched nets as special wiring, later rounds keeping them as regular wires; a round on the top
-# with regular wires met 11,962 violations in the router's second pass, so every round holds them
+# rounds that hold the untouched nets as fixed wires, later rounds leaving them to the router; a round on the top with
+# untouched wires the router could rework met 11,962 violations in its second pass, so every round holds them
 SLICE_FINAL_HELD = 4
 TOP_FINAL_HELD = 4
 define final_stage

@@ -936,11 +936,14 @@ held (``flow/common/final_repair.tcl``, ``final_route.tcl``,
 - The nets to route are those whose pins changed, the nets of every added,
   resized or moved cell, and the untouched nets with M1 or M2 wire over a
   changed cell, whose pins would otherwise lose their access.
-- A round routes its nets with every other net held as special wiring,
-  the M3 line ends of held wires guarded against the end-of-line and corner
-  rules that the router does not apply to special wiring, and stops after the
-  guide passes. The router's own check then runs in a session of its own
-  with every wire regular, in 40 um windows around the routed wires.
+- A round routes its nets with every other net held as a fixed net. Each
+  held wire starts with an empty path of type ``FIXED``, which the router
+  reads as a net that it may not rip up, while it checks every rule between
+  its wires and the held ones. The round stops after pass 20, before the
+  router's passes (from 23) that rip up nets by their nearness to a marker.
+  Every held wire gets its own wire back after the round, and
+  the record counts any that the router changed. The router's own check then
+  runs in a session of its own, in 40 um windows around the routed wires.
 - A routed net in no marker is held in the next round. The nets of each
   marker that touches a routed net, and the nets whose wires touch its box,
   are routed again. Markers between untouched nets alone are left, as in
@@ -949,6 +952,7 @@ held (``flow/common/final_repair.tcl``, ``final_route.tcl``,
   round before stops them. Where markers remain, every net is routed again
   from the repaired placement, which is the fallback.
 - ``final_route.txt`` in the level's results records the repair's cells and
-  nets, each round's nets, router time and markers, the method that ran
+  nets, each round's nets, router time, held nets that the router changed
+  and markers, the method that ran
   (``held``, ``full`` or ``none``), ``nets_rerouted`` and the router's total
   time.

@@ -561,3 +561,101 @@ tree builder make their tree: it built 6 levels with 510 um of wire a sink
 and no leaf buffer, the spare flops' clock pins saw up to 301 ps of slew,
 and the hold repairs inserted 318 + 39 cells in the tree stage and 12 at
 global route, against T33's 103 and 89. The flow keeps T33's way.
+
+Held nets as fixed wires
+------------------------
+
+The router reads a net whose wire starts with a path of type ``FIXED`` as a
+fixed net. It never rips one up, and its checks treat the net's shapes as
+regular wires, so every spacing, end-of-line and corner rule applies between
+them and the nets being routed. From ``b9f64b2`` on, each held net's wire
+starts with an empty ``FIXED`` path (one point, no shape), and every held
+wire is put back from a copy after the round. A held round ends at pass 20,
+before the first of the router's passes (23) that rip up nets by their
+nearness to a marker, which were not tried with fixed nets.
+
+Round 1 on S21's repaired placement (194 nets, 4 threads), against the
+special wiring of S21's own round 1:
+
+.. code-block:: text
+
+   special wiring  router's last pass 2 violations   check: 45 markers on routed nets    8 threads  688 s
+   fixed wires     passes 0 to 6: 1,560, ..., 4, 2, 2, 0 violations
+                   check: 5 markers on routed nets, all on one net (net2213, M3 spacing and
+                   end-of-line to itself), 3 nets for round 2                          4 threads  1,449 s
+
+The price is the router's time. With fixed wires, the first three passes
+visit every tile of the die and check every regular wire in it, so the
+slice's first pass took 36 minutes of processor time against 15 with special
+wiring. On
+T32's repaired top (1,039 nets, 8 threads), the first pass took 21 minutes
+and left 9,985 violations, 2,286 of them shorts and 2,600 end-of-line
+keep-outs on M3, and the round was stopped. Holding only the nets near the
+routed nets' guides as fixed wires, and the rest as special wiring, was
+tried too, but at 2 um it still took 20,054 of the slice's 24,352 held nets
+and 21,847 of the top's 25,538, and near the markers of T32's round 1, 13,588;
+it was dropped. The top's round is therefore as long as its repair is wide,
+and the top's repair is made smaller at its cause, below.
+
+T32's slews after detailed route
+--------------------------------
+
+The extraction of T32's routed top (slow corner, the flow's parasitics of the
+final repair) shows 151 slew violations, where repair had found 38 at global
+route. Of these, 68 are D pins of source table rows behind load-splitting
+buffers (up to 601 ps, on nets of up to 89 sinks and 291 um of M2 to M4, whose
+global route estimate was 783 ps after the hold repair of T32's tree), 43 are
+outputs of the first broadcast copy into its slice pair, and most of the rest
+are inputs of repair's long-wire buffers. The final repair fixed them with
+208 buffers in 158 nets, which made most of its 380 changed cells and 1,039
+routed nets. From ``06e7b74`` on, the top's repair keeps the slice's 20% slew
+margin.
+
+Slice power: dummy loads and delay buffers
+------------------------------------------
+
+In S21's sign-off power, the clock tree's 163 buffers draw 0.67 mW. Each
+BUFx12f draws about 6 uW of internal power on the ungated clock, nine of them
+are the tree builder's delay buffers (88 uW with their wires), and its 85
+dummy loads, inverters and buffers on leaf nets with no output, draw 45 uW of
+their own besides the charge of their inputs. S23 and S24 are trials from
+S22's placement (the tree stage and global route with 3 threads), with
+power on S21's activity and timing on global route estimates:
+
+.. list-table:: Slice trials at global route (S21's activity for power)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hold cells
+     - Setup SS (ps)
+     - Flop spread SS (ps)
+     - Clock group (mW)
+     - Cell power (mW)
+   * - S22
+     - ``79f23c0``
+     - 538
+     - -0.05
+     - 50.3
+     - 0.857
+     - 3.407
+   * - S23
+     - no dummy loads, delay buffers sized like leaves
+     - 479
+     - -0.39
+     - 71.3
+     - 0.728
+     - 3.275
+   * - S24
+     - no dummy loads
+     - 529
+     - -1.12
+     - 56.7
+     - 0.770
+     - 3.318
+
+The spread is taken over the 1,007 flops that are neither spares nor behind
+a clock gate's own pin. The sized delay buffers bring stage 1's domain
+registers 14 ps later, at 326.0 ps. S23's saving, 0.132 mW, is the flow from
+``06e7b74`` on; on S21's 3.590 mW it would leave the slice about 0.03 mW
+over its goal.

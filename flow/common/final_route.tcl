@@ -137,7 +137,7 @@ if {$hold} {
   set held [hold_others $routed]
 }
 utl::info FLW 1015 "round $round: [llength $held] nets held, [dict size $routed] nets to route"
-# the router's passes from 23 on rip up every net near a marker, fixed ones too, so a held round ends at pass 20
+# a held round ends before pass 23, the first that rips up nets by their nearness to a marker
 set passes {}
 if {$hold} {
   set passes {-droute_end_iter 20}
