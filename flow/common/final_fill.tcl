@@ -18,11 +18,15 @@ set router 0
 set rounds 0
 set every 0
 set rerouted {}
+set changed 0
 foreach line $lines {
-  if {![regexp {^round (\S+) nets (\d+) router_s (\S+)$} $line -> round nets seconds]} {
+  if {![regexp {^round (\S+) nets (\d+) router_s (\S+)(?: held_changed (\d+))?$} $line -> round nets seconds held]} {
     continue
   }
   set router [expr {$router + $seconds}]
+  if {$held ne ""} {
+    incr changed $held
+  }
   if {$round eq "all"} {
     set every $nets
     continue
@@ -39,7 +43,7 @@ if {$every} {
   set nets_rerouted $every
 } elseif {$rounds} {
   set method held
-  set nets_rerouted [dict size $rerouted]
+  set nets_rerouted [expr {[dict size $rerouted] + $changed}]
 } else {
   set method none
   set nets_rerouted 0

@@ -68,16 +68,22 @@ foreach marker [dict keys $found] {
 close $report
 
 # every signal net in a marker with a routed net is routed in the next round, and a routed net in no marker is
-# held; markers between untouched nets alone are left to sign-off, which passed the routed database with them
+# held; markers between untouched nets alone are left to sign-off, which passed the routed database with them, and
+# so are markers of one routed net against its own wire: the router reports none of them, the same nets kept them
+# through S25's rounds, and 271 of the 300 markers between untouched nets in S25's first check are of that kind
 set next {}
 set near {}
 set markers 0
 set untouched 0
+set own 0
 foreach marker [dict keys $found] {
   set nets {}
+  set others 0
   foreach source [regexp -all -inline {\S+} [lindex $marker 1]] {
     if {[regexp {^net:(.*)$} $source -> name]} {
       dict set nets $name 1
+    } else {
+      incr others
     }
   }
   set touched 0
@@ -88,6 +94,10 @@ foreach marker [dict keys $found] {
   }
   if {!$touched} {
     incr untouched
+    continue
+  }
+  if {[dict size $nets] == 1 && !$others} {
+    incr own
     continue
   }
   incr markers
@@ -150,8 +160,9 @@ foreach net [$block getNets] {
     incr neighbours
   }
 }
-utl::info FLW 1019 "round $round: $markers markers on routed nets, $untouched between untouched nets alone in\
-  [dict size $windows] windows, [dict size $next] nets for the next round, $neighbours of them within reach"
+utl::info FLW 1019 "round $round: $markers markers on routed nets, $own of a routed net against itself, $untouched\
+  between untouched nets alone in [dict size $windows] windows, [dict size $next] nets for the next round,\
+  $neighbours of them within reach"
 
 # a round that leaves no fewer markers than the one before is not converging, so it lists no nets and the stage goes
 # on to the route of every net; the last round's nets in markers are listed as well
@@ -170,6 +181,6 @@ if {$markers && $round > 1 && $markers >= $before} {
   file copy -force $::env(RESULTS_DIR)/final_routed_$round.odb $::env(RESULTS_DIR)/final_routed.odb
 }
 set record [open $::env(RESULTS_DIR)/final_route.txt a]
-puts $record "round $round markers $markers next [dict size $next] near $neighbours"
+puts $record "round $round markers $markers own $own next [dict size $next] near $neighbours"
 close $record
 
