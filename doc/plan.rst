@@ -947,7 +947,9 @@ held (``flow/common/final_repair.tcl``, ``final_route.tcl``,
 - A routed net in no marker is held in the next round. The nets of each
   marker that touches a routed net, and the nets whose wires touch its box,
   are routed again. Markers between untouched nets alone are left, as in
-  every fully routed database.
+  every fully routed database, and so are markers of one routed net against
+  its own wire, which the router does not report and which make most of the
+  check's markers in any routed database.
 - At most four rounds run. A round that leaves no fewer markers than the
   round before stops them. Where markers remain, every net is routed again
   from the repaired placement, which is the fallback.

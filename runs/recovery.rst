@@ -659,3 +659,41 @@ a clock gate's own pin. The sized delay buffers bring stage 1's domain
 registers 14 ps later, at 326.0 ps. S23's saving, 0.132 mW, is the flow from
 ``06e7b74`` on; on S21's 3.590 mW it would leave the slice about 0.03 mW
 over its goal.
+
+S25: the slice with fixed held wires
+------------------------------------
+
+S25 is the slice built by ``make views-slice`` with 6 threads in the main
+build folder, from synthesis, at ``06e7b74`` to the end of detailed route
+and at ``b9f64b2`` in its final stage, whose third check ran at ``a9d901c``.
+It took 78 minutes from synthesis to views, 25 of them in detailed route.
+The tree stage inserted 152 + 301 hold buffers and global route 26, as in
+S23. The final stage:
+
+.. code-block:: text
+
+   extracted before the repair: setup -7.92 ps, hold +10.06 ps
+   repair cells_changed 97 cells_removed 0 nets 298   (19 buffers for 11 slew violations; 109 untouched nets
+                                                      with M2 over a changed cell)
+   repair's estimate: setup +15.21 ps
+   round 1 nets 298 router_s 839 held_changed 0       router: 1,465, 55, 22, 2, 2, 0 violations
+   round 1 markers 24 next 12 near 4
+   round 2 nets 12 router_s 649 held_changed 0
+   round 2 markers 9 next 2 near 0
+   round 3 nets 2 router_s 655 held_changed 0
+   round 3 markers 0 own 9 next 0 near 0
+   method held  nets_rerouted 304  router_s 2143
+   extracted after the stage: setup +15.23 ps, hold +10.04 ps
+
+The held nets kept their wires, and the extracted slack after the stage
+equals the repair's estimate. Of round 1's 24 markers, 22 were markers of
+one routed net against its own wire, which the router does not report, on
+two nets that kept them through round 2. Markers of that kind make 271 of
+the 300 markers between untouched nets in the same check, so from
+``a9d901c`` on the check leaves them to sign-off as it does markers between
+untouched nets; round 3's check, the first at that commit, counted 9 such
+markers and none other. With that rule from round 1 on, the stage would
+have routed 298 nets and then the 4 nets of two corner-spacing markers.
+Each round costs at least 10 minutes however few its nets, because the
+router's first three passes visit every tile of the die with fixed nets in
+it.
