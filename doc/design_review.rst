@@ -218,11 +218,14 @@ not been made yet, the column says so.
      - high
      - Rounds are incremental (a clean routed net is held next round, only
        nets in markers are routed again), at most four, with the route of
-       every net as the recorded fallback.
-     - run S21: held rounds of 194 and 80 nets left 45 and 63 markers,
-       and the fallback ran and was recorded (``final_route.txt``); trials
-       S21G with guards on more layers left 33 and 40. The rounds do not
-       yet converge; open
+       every net as the recorded fallback. Held nets are fixed wires that
+       the router checks every rule against.
+     - run S21: rounds with special wiring left 45 and 63 markers, and the
+       fallback ran and was recorded (``final_route.txt``). Run S25, with
+       the held nets as fixed wires: three rounds of 298, 12 and 2 nets
+       ended with no marker between nets, 304 nets rerouted, no held net
+       changed, and the repair's setup slack kept. The top's stage at this
+       method is not yet run to the end
    * - N3
      - A hop inside one leaf keeps about 19 ps of hold at FF against the
        15 ps margin, a hop between leaves loses 5% of its non-common clock

@@ -22,8 +22,9 @@ proc spare_clock_release {} {
   utl::info FLW 1024 "[llength $flops] spare flops held out of the tree"
 }
 
-# after the tree: the leaves are the nets below the root clock pin, through buffers alone, that clock a register;
-# each spare flop takes the leaf whose driver is nearest
+# after the tree: the leaves are the nets below the root clock pin, through buffers and clock gates, that
+# clock a flop; each spare flop takes the leaf whose driver is nearest; S25 counted the clock gates as registers, and
+# a spare flop on a net of gate inputs, clocked 100 ps before the flops' mean, failed sign-off's port skew
 proc spare_clock_attach {} {
   set block [ord::get_db_block]
   set root [[$block findBTerm clk] getNet]
@@ -42,13 +43,21 @@ proc spare_clock_attach {} {
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
       if {[$master isBlock]} {
         continue
       }
-      if {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK" && $net ne $root} {
-        set driver [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
-        if {[llength $driver] == 1} {
-          dict set leaves [$net getName] [list $net [[lindex $driver 0] getInst]]
+      if {[string match ICG* [$master getName]]} {
+        set output [[$inst findITerm GCLK] getNet]
+        if {$pin eq "CLK" && $output ne "NULL"} {
+          lappend waiting $output
+        }
+      } elseif {[$master isSequential]} {
+        if {$pin eq "CLK" && $net ne $root} {
+          set driver [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+          if {[llength $driver] == 1} {
+            dict set leaves [$net getName] [list $net [[lindex $driver 0] getInst]]
+          }
         }
       } elseif {[string match BUF* [$master getName]]} {
         set output [[$inst findITerm Y] getNet]
