@@ -713,6 +713,61 @@ hold is not meaningful. Area is standard-cell area without macros.
      - 
      - 
      - :doc:`recovery`
+   * - S21F
+     - slice
+     - ``b9f64b2`` (trial script)
+     - trial of the final stage's round 1 on S21's repaired placement with held nets as fixed wires: 5 markers on one routed net against 45 with special wiring, 1,449 s with 4 threads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`recovery`
+   * - T32F
+     - top
+     - ``b9f64b2`` (trial script)
+     - trial of the final stage's round 1 on T32's repaired top (1,039 nets) with held nets as fixed wires: 9,985 violations after the router's first pass of 21 minutes, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`recovery`
+   * - S23
+     - slice
+     - ``06e7b74`` (trial)
+     - trial from S22's placement to global route: no dummy loads, delay buffers sized like leaves; clock group 0.728 mW against 0.857, flop spread 71 ps against 50
+     - -0.4 (global route)
+     - 
+     - +15.0 (FF, global route)
+     - 
+     - 
+     - 
+     - :doc:`recovery`
+   * - S24
+     - slice
+     - trial
+     - trial from S22's placement to global route: no dummy loads; clock group 0.770 mW, flop spread 57 ps
+     - -1.1 (global route)
+     - 
+     - +14.9 (FF, global route)
+     - 
+     - 
+     - 
+     - :doc:`recovery`
+   * - S25
+     - slice
+     - ``06e7b74`` to ``a9d901c``
+     - release 2.0's flow to GDS with held nets as fixed wires: final stage converged in three rounds (304 nets, 2,143 s); sign-off fails ``clocks`` (port skew of one spare flop), ``goals`` (cell power 3.4296 mW against 3.428) and ``record``
+     - +12.3
+     - 0
+     - +10.0 (FF)
+     - 0
+     - sign-off DRC, LVS and routing clean
+     - 2,557.1 (with spares)
+     - :doc:`recovery`
    * - M1
      - both
      - ``e4d5e31``
