@@ -83,6 +83,7 @@ module iopmp
   localparam int PAIRS = SLICES / 2;
 
   // resets
+  logic main_reset_next;
   logic main_reset;
   logic ring_reset_main;
   logic ring_reset;
@@ -93,6 +94,7 @@ module iopmp
     .ring_clk        (ring_clk),
     .rst_n           (rst_n),
     .ring_rst_n      (ring_rst_n),
+    .main_reset_next (main_reset_next),
     .main_reset      (main_reset),
     .ring_reset_main (ring_reset_main),
     .ring_reset      (ring_reset),
@@ -231,6 +233,7 @@ module iopmp
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     iopmp_port_buffer u_port_buffer (
       .clk            (clk),
+      .reset_next     (main_reset_next),
       .reset          (main_reset),
       .scan_en        (scan_en),
       .main_ready     (main_ready),

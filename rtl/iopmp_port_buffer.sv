@@ -2,6 +2,7 @@ module iopmp_port_buffer
   import iopmp_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 reset_next,
   input  logic                 reset,
   input  logic                 scan_en,
   input  logic                 main_ready,
@@ -54,10 +55,17 @@ module iopmp_port_buffer
     if (reset) begin
       head_valid <= 1'b0;
       second_valid <= 1'b0;
-      request_ready <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       second_valid <= second_valid_next;
+    end
+  end
+
+  // ready falls one edge ahead of the reset, so no request is taken at an edge that clears the buffer
+  always_ff @(posedge clk) begin
+    if (reset || reset_next) begin
+      request_ready <= 1'b0;
+    end else begin
       request_ready <= ~(head_valid_next & second_valid_next) & main_ready & ~slot_hold;
     end
   end

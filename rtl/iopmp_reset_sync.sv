@@ -3,23 +3,31 @@ module iopmp_reset_sync (
   input  logic ring_clk,
   input  logic rst_n,
   input  logic ring_rst_n,
+  output logic main_reset_next,
   output logic main_reset,
   output logic ring_reset_main,
   output logic ring_reset,
   output logic main_reset_ring
 );
 
+  logic main_run_next;
   logic main_run;
   logic ring_run_main;
   logic ring_run;
   logic main_run_ring;
 
   // main clock
+  // the main logic enters reset one edge after the synchronizer, so that the request ports can read
+  // not ready at the first edge at which the logic behind them is in reset
   iopmp_sync u_main_sync (
     .clk(clk),
     .d  (rst_n),
-    .q  (main_run)
+    .q  (main_run_next)
   );
+
+  always_ff @(posedge clk) begin
+    main_run <= main_run_next;
+  end
 
   iopmp_sync u_ring_main_sync (
     .clk(clk),
@@ -40,6 +48,7 @@ module iopmp_reset_sync (
     .q  (main_run_ring)
   );
 
+  assign main_reset_next = !main_run_next;
   assign main_reset = !main_run;
   assign ring_reset_main = !ring_run_main;
   assign ring_reset = !ring_run;

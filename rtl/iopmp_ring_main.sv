@@ -22,8 +22,10 @@ module iopmp_ring_main
 
   logic request_synced;
   logic handshake_reset;
+  logic pending;
   logic in_flight;
   logic discard;
+  logic cut_short;
   logic take;
 
   iopmp_sync u_request_sync (
@@ -34,20 +36,29 @@ module iopmp_ring_main
 
   // handshake
   assign handshake_reset = main_reset || ring_reset_main;
-  assign take = !handshake_reset && !in_flight && request_synced != ack_toggle;
+  assign pending = request_synced != ack_toggle;
+  assign take = !handshake_reset && !in_flight && pending;
 
+  // the main reset never clears the acknowledge toggle, because the ring side could take the cleared
+  // toggle for an acknowledge; an access that the reset cuts short, or one that arrives during it, is
+  // acknowledged with an error instead, and one finished at the reset's first edge keeps its answer
   always_ff @(posedge clk) begin
-    if (handshake_reset) begin
+    if (ring_reset_main) begin
       ack_toggle <= 1'b0;
-    end else begin
-      ack_toggle <= ack_toggle ^ (access_done && !discard);
+      cut_short <= 1'b0;
+    end else if (access_done && !discard) begin
+      ack_toggle <= !ack_toggle;
+      cut_short <= 1'b0;
+    end else if (main_reset && pending) begin
+      ack_toggle <= !ack_toggle;
+      cut_short <= 1'b1;
     end
   end
 
-  // the sequencer holds its answer until the next access, which is taken only after the ring
-  // node has seen this acknowledge, so its registers serve as the held result
-  assign ack_error = access_error;
-  assign ack_data = access_rdata;
+  // the sequencer holds its answer through a main reset until the next access, which is taken only
+  // after the ring node has seen this acknowledge, so its registers serve as the held result
+  assign ack_error = access_error || cut_short;
+  assign ack_data = cut_short ? '0 : access_rdata;
 
   // an access taken before a ring reset runs to the end, and its answer is dropped
   always_ff @(posedge clk) begin

@@ -34,10 +34,9 @@ module iopmp_ring_node
   logic local_error;
   logic forward;
   logic ack_arrived;
-  logic reset_answer;
   logic [RING_DATA_W-1:0] status_word;
 
-  // the acknowledge passes three stages against two for the resets, so a toggle that either
+  // the acknowledge passes three stages against two for the ring reset, so the toggle that the ring
   // reset clears on the main side is seen here no earlier than the reset itself, which wins
   iopmp_sync #(
     .DEPTH(3)
@@ -60,12 +59,11 @@ module iopmp_ring_node
   assign local_error = take && !status_access && (main_reset_ring || !ready_synced);
   assign forward = take && !status_access && !main_reset_ring && ready_synced;
 
-  // outstanding access
-  assign ack_arrived = busy && !ring_reset && !main_reset_ring && ack_synced == request_toggle;
-  assign reset_answer = busy && !ring_reset && main_reset_ring;
+  // outstanding access, which waits through a main reset for the main side's acknowledge
+  assign ack_arrived = busy && !ring_reset && ack_synced == request_toggle;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_reset || main_reset_ring) begin
+    if (ring_reset) begin
       busy <= 1'b0;
       request_toggle <= 1'b0;
     end else begin
@@ -105,8 +103,8 @@ module iopmp_ring_node
 
   // response
   always_ff @(posedge ring_clk) begin
-    ring_out_valid <= (take && !forward) || ack_arrived || reset_answer;
-    ring_out_error <= local_error || (ack_arrived && ack_error) || reset_answer;
+    ring_out_valid <= (take && !forward) || ack_arrived;
+    ring_out_error <= local_error || (ack_arrived && ack_error);
     if (status_read) begin
       ring_out_data <= status_word;
     end else if (ack_arrived) begin
