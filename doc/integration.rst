@@ -352,8 +352,9 @@ of later runs are on that basis.
 The supply enters on the M9 straps, 17 for ``VDD`` and 17 for ``VSS``, each
 1.6 um wide, at a 21.6 um pitch over the whole height of the block. The chip
 feeds them from its bumps over the block. M8 straps below them run across
-the block at the same pitch, and M7 straps reach each slice's M6 supply
-pins. The static IR limit of 3% per rail is shared as 2.0% at the top and
+the block, one net every 5.4 um, and M7 straps over each slice reach its M6
+supply pins. Over the spine and the south block there is no M7 strap, and
+the spine's grid reaches M8 through via stacks on its M5 straps. The static IR limit of 3% per rail is shared as 2.0% at the top and
 1.0% in the slice, because the two drops add.
 
 .. list-table::

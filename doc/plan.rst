@@ -773,9 +773,14 @@ clock edge and 0.13 mW of leakage). The slice grid has rails on M1 and M2, M5 an
 pitch, M5 straps over the SRAMs, and its supply pins on M6. The M2 rails give
 the grid's via stacks a full M2 landing, which the V1 end-cap spacing rule
 needs. The spine's cells have the same rails and straps. The top has M7 straps over
-the slices at 10.8 um to reach their M6 pins, and M8 and M9 straps of 1.6 um
-at a 21.6 um pitch. The block is fed from the chip's bumps over it, through
-the M9 straps.
+the slices at 10.8 um to reach their M6 pins, and none over the spine and the
+south block, whose M7 tracks carry the long hauls and the clock trunk. There
+the M5 straps reach M8 through via stacks where they cross it. M6 and M8 both
+run east to west, so each M8 strap lies in a gap between M6 strap pairs, and
+a stack's M6 landing touches no M6 strap of the other net. M8 straps of 1.6 um
+alternate between ``VDD`` and ``VSS`` every 5.4 um, one in each such gap, and
+M9 straps of 1.6 um stand at a 21.6 um pitch. The block is fed from the chip's
+bumps over it, through the M9 straps.
 
 Clocking
 --------

@@ -57,9 +57,9 @@ reason = "the ring node holds the access until the acknowledge returns, and the 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_sequencer.answer_data", "u_sequencer.held_entry", "u_sequencer.access_error"]
+from = ["u_sequencer.answer_data", "u_sequencer.held_entry", "u_sequencer.access_error", "u_ring_main.cut_short"]
 to = ["u_ring_node.ring_out_data", "u_ring_node.ring_out_error"]
-reason = "the main side holds the answer until the next access, and the ring node takes it when the synchronized acknowledge toggle equals its request toggle"
+reason = "the main side holds the answer, through a main reset as well, until the next access, and the ring node takes it when the synchronized acknowledge toggle equals its request toggle"
 
 # the main scan chains carry no data in the functional mode, so their ports keep a tenth of the period outside there
 [[timing.port]]

@@ -11,15 +11,17 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+
+# M7 outside the slices is left to the spine's signals, so the M5 straps reach M8 through via stacks; M6 and M8
+# both run east to west, and each M8 strap lies in a gap between M6 strap pairs, one strap a gap, so that a stack's
+# M6 landing touches no M6 strap of the other net
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 3.8
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# the stock via arrays between M6 and M7 and between M8 and M9 break the deck's cut spacing
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid core -layers {M7 M8}
+# the stock via arrays on V6 and between M8 and M9 break the deck's cut spacing
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # M7 straps over each slice reach its M6 supply pins
