@@ -30,7 +30,16 @@ Clocks and resets
      - ring reset, asynchronous, active low
 
 Every input is sampled and every output changes at the rising edge of its
-clock. Both clocks must run while either reset is asserted.
+clock. Each clock may run at any frequency up to its nominal one, in any ratio
+to the other (``clk`` runs at 100 MHz around a change of ``scan_en``, for
+example), so the times in this document are given in cycles of the clocks.
+Both clocks must run while either reset is asserted. Outside the resets either
+clock may be stopped at any point, also with requests buffered, a write holding
+the ports or an access between the two clocks, and what needs that clock waits
+for it. While ``clk`` is stopped no request is accepted or answered, and a ring
+access other than to ``STATUS`` waits for its response. While ``ring_clk`` is
+stopped checking goes on, a ring access that the main side has taken is
+finished, and only its response waits.
 
 Request ports
 -------------
@@ -85,10 +94,12 @@ an AXI4 address channel (AR or AW) of one initiator.
 A request is accepted at a rising edge of ``clk`` at which ``reqN_valid`` and
 ``reqN_ready`` are both 1. The payload must be stable while ``reqN_valid`` is 1
 and ``reqN_ready`` is 0, and ``reqN_valid`` must not fall before acceptance,
-as in AXI4. The block never accepts a request while the main reset or the
-post-reset walk is in progress, and it holds every ``reqN_ready`` at 0 while a
-ring write is waiting to issue (see `Ordering`_). Otherwise ``reqN_ready`` is 1
-whenever the port's two-entry buffer will have room at the next edge.
+as in AXI4. Each port buffers up to two accepted requests until they issue.
+``reqN_ready`` is 1 in a cycle exactly when fewer than two of the port's
+requests are buffered in that cycle, so a full port does not accept at the edge
+at which its oldest request issues, only from the next edge on. The exceptions
+are the main reset and the walk after it (see `Resets`_), and the hold of an
+entry or ``SOURCE`` write (see `Ordering`_), during which ``reqN_ready`` is 0.
 
 Response ports
 --------------
@@ -367,13 +378,19 @@ which its response is presented, so one that arrives at that same edge still
 sets ``overrun``. ``ring_out_valid`` and ``ring_out_error`` are 0 and
 ``ring_out_data`` is 0 when no response is presented.
 
-The time from an access to its response is not fixed. It covers the crossing
-into the ``clk`` domain and back, the wait for any write's hold (see
-`Ordering`_), and the main side's own steps. A read of ``SOURCE`` takes three
-cycles of ``clk`` on the main side, from the cycle in which the main side
-takes the access to the edge at which its answer is registered, because the
-source table is read through a register for each group of 16 rows before the
-answer register.
+The response to a ``STATUS`` access, or to an access that the ring side
+refuses alone (see `Reset walk`_), is sampled at the next rising edge of
+``ring_clk``. Any other access crosses into the ``clk`` domain and back, and
+its time depends on the requests at the ports and on the main side's own
+steps. Outside the resets, the station samples its response at most 43 cycles
+of ``clk`` plus 6 cycles of ``ring_clk`` after the edge at which the access
+was sampled, which is 10 cycles of ``ring_clk`` at the nominal clocks. The
+longest case is an entry write that changes entry ``i+1``. Each of its three
+probes waits behind four requests of the ports, and its two pairs wait for
+the buffered requests to issue (see `Ordering`_). A read of ``SOURCE`` takes three cycles of ``clk`` on
+the main side, from the cycle in which the main side takes the access to the
+edge at which its answer is registered, because the source table is read
+through a register for each group of 16 rows before the answer register.
 
 Register map
 ^^^^^^^^^^^^
@@ -398,12 +415,25 @@ Register map
      - ``STATUS``
      - read, write
      - bit 0 ``ready`` (the main domain is out of reset and the walk has
-       ended), bit 1 ``overrun``; a write with bit 1 at 1 clears ``overrun``,
-       and other written bits are ignored
+       ended, as the ring side sees it), bit 1 ``overrun``, bits 63:2 read as
+       0; a write with bit 1 at 1 clears ``overrun``, and other written bits
+       are ignored
 
 Any other address gives an error response and changes nothing. ``STATUS`` is
 answered by the ring side alone, so it can be read at any time outside the
 ring reset.
+
+``STATUS.ready`` follows the main domain through a synchronizer on
+``ring_clk``. The main side sets its ready flag at the edge at which the walk
+ends, one cycle of ``clk`` before the first ``reqN_ready`` of 1, and clears it
+at the fourth rising edge of ``clk`` after ``rst_n`` falls. An access sampled
+at a rising edge of ``ring_clk`` reads the flag as it stood two edges of
+``ring_clk`` earlier, or three when the flag changed just before that edge.
+``STATUS.ready`` therefore reads 1 from the third rising edge of ``ring_clk``
+after the first ``reqN_ready`` of 1 at the latest. After ``rst_n`` falls it
+can still read 1 up to the second rising edge of ``ring_clk`` after the
+fourth rising edge of ``clk``, also when a walk ends in the first edges of the
+new reset. Both counts are one higher when the synchronizer misses an edge.
 
 Entry writes
 ^^^^^^^^^^^^
@@ -431,10 +461,12 @@ between the edge at which the access arrives on ``ring_in`` and the edge at
 which its response leaves on ``ring_out``. Every request accepted before the
 commit is checked against the old contents, and every request accepted after
 it against the new contents, including both entries that an entry write may
-change. A refused write has no commit. The block achieves this by holding
-every ``reqN_ready`` at 0 from shortly before the commit until just after it,
-so no request is accepted in between; the hold lasts at most 16 cycles of
-``clk`` plus one for each request that was already buffered.
+change. A refused write has no commit. An entry write that passes the lock
+rule, or a ``SOURCE`` write, holds all four ``reqN_ready`` at 0 from shortly
+before its commit until just after it, so no request is accepted in between.
+The hold lasts at most 16 cycles of ``clk`` plus one for each request that
+was already buffered. Reads, ``STATUS`` accesses, refused entry writes and
+accesses to other addresses do not hold the ports.
 
 A read of an entry or a source row returns the contents as of a point between
 the access and its response, and a check and a read in flight together are free
@@ -450,35 +482,53 @@ After the main reset ends, the block writes every entry of every domain to 0
 with good parity (OFF, no permissions, unlocked, ``nonempty`` 0, which is 0 in
 all 64 bits). The main reset itself clears every ``SOURCE`` row to 0 (not
 valid). No request is accepted until the walk ends, which takes at most 100
-cycles of ``clk`` after the main reset ends. ``STATUS.ready`` reads 1 from then
-on. A ring access other than to ``STATUS`` that arrives while the main domain
-is in reset or in the walk receives an error response and changes nothing.
+cycles of ``clk`` after the main reset ends. The ring side sees ``rst_n`` in
+the same way as the ready flag behind ``STATUS.ready`` (see `Register map`_),
+so an access sampled from the third rising edge of ``ring_clk`` after
+``rst_n`` falls sees the main reset (the fourth when the synchronizer misses
+an edge). A ring access other than to ``STATUS`` that sees the main reset, or
+that arrives while ``STATUS.ready`` reads 0, receives an error response and
+changes nothing. Such an access can therefore get an error after the walk has
+ended, until ``STATUS.ready`` reads 1.
 
 Resets
 ------
 
-Each reset must be held low for at least 60 ns, which is six cycles of
-``ring_clk`` at its nominal period, while both clocks run. The logic needs
-about four cycles of ``ring_clk`` and two of ``clk`` to clear both sides of
-the ring handshake. Either reset may rise or fall at any time relative to either clock, and
-both may be asserted together.
+Each reset must be held low for at least six cycles of the slower clock
+(60 ns at the nominal clocks) while both clocks run. A ring reset needs four
+cycles of each clock to clear both sides of the ring handshake. A main reset
+needs two cycles of ``ring_clk`` and one of ``clk``, so that an access that
+the ring side sends just before it sees the reset still finds the main side
+in reset. Either reset may rise or fall at any time relative to either clock,
+and both may be asserted together.
 
 Main reset alone (``rst_n``)
-  Every ``reqN_ready`` and ``rspN_valid`` is 0 from the fourth rising edge of
-  ``clk`` after ``rst_n`` falls until the walk ends. Responses that leave
-  before that edge are correct ones, in order; every other request that was
-  accepted before the reset gets no response. All entries and source rows are
-  cleared. A ring access outstanding when ``rst_n`` falls receives exactly one
-  response: its normal one if the main side finished it before the reset
-  reached it, else an error. One that arrives while the main domain is in
-  reset or in the walk receives an error response. The ring side keeps its
-  ``overrun`` bit.
+  Edges are counted as rising edges of ``clk`` after ``rst_n`` falls. When
+  ``rst_n`` falls too close to the first of them for the synchronizer to take
+  it there, every count below is one higher. A request can still be accepted
+  at the first three edges, and every ``reqN_ready`` is 0 from the fourth
+  until the walk ends. Responses sampled up to the fourth edge are correct
+  ones, in order, and ``rspN_valid`` is 0 from the fifth until the walk ends.
+  Every other request accepted before the reset, including those accepted at
+  the first three edges, gets no response, so the initiators must be reset
+  with the block or be idle when ``rst_n`` falls. All entries and source rows
+  are cleared. A ring access that is outstanding when ``rst_n`` falls, or that
+  the ring side sends to the main side before it sees the reset, receives
+  exactly one response. It is the normal one if the main side finished the
+  access by the third edge, else an error with data 0. Later accesses are
+  answered as given under `Reset walk`_. The ring side keeps its ``overrun``
+  bit.
 
 Ring reset alone (``ring_rst_n``)
   The ring side stops, and no response leaves it from the fourth rising edge
-  of ``ring_clk`` after ``ring_rst_n`` falls. Checking is not interrupted and
-  entries and source rows keep their contents. A ring access that the main side
-  has already taken is finished in full (all its pairs are issued and its
+  of ``ring_clk`` after ``ring_rst_n`` falls. An access sampled at the first
+  two of these edges (the first three when ``ring_rst_n`` falls close to an
+  edge) is still taken. If the ring side answers it alone (``STATUS``, or a
+  refusal under `Reset walk`_), its response leaves before the fourth edge.
+  Any other access taken there gets no response. The main side either
+  finishes it in full or does not take it at all. Checking is not interrupted
+  and entries and source rows keep their contents. A ring access that the
+  main side has taken is finished in full (all its pairs are issued and its
   ordering holds), and its response is discarded. The ``overrun`` bit is
   cleared. After ``ring_rst_n`` rises, ``ring_in_valid`` is ignored at the
   first two rising edges of ``ring_clk``, with no response and no
