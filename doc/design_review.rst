@@ -42,13 +42,20 @@ testbench run (``+test=...``) or the flow run that covers the finding.
        write. ``ring_rst_n`` alone clears the request toggle and starts an
        access nobody sent.
      - high
-     - Each reset is synchronized into both domains and both sides of the
-       handshake are cleared while either is active. The acknowledge passes
-       three synchronizer stages against two on the resets. An access that a
-       main reset cuts short gets exactly one error. Each reset's minimum
-       length covers the other domain's synchronizer.
+     - Each reset is synchronized into both domains. The ring reset clears
+       both toggles, and the acknowledge passes three synchronizer stages
+       against two on the ring reset. The main reset clears neither toggle.
+       The main side answers an access that its reset cuts short, or one that
+       arrives during it, with an error and zero data, an access finished
+       before the reset keeps its held answer, and the ring side waits for
+       the acknowledge through the reset. The main logic enters reset one
+       ``clk`` edge after its synchronizer, and the request ports go not
+       ready from the synchronizer's output. Each reset's minimum length
+       covers both clocks' synchronizers and the handshake.
      - ``reset_main``, ``reset_ring``, ``reset_both`` (ring responses counted
-       against accesses)
+       against accesses); a main reset swept in quarter cycles of
+       ``ring_clk`` over an entry write and over a source write, in the
+       top-level testbench
    * - R4
      - SRAM read (240 ps derated), NAPOT mask, masked 46-bit compare, cover
        and mode select, and the four-lane priority with the carried result

@@ -288,7 +288,9 @@ Spine unit ports
 Resets inside the spine are synchronous and active high. ``iopmp_reset_sync``
 turns the two reset pins into four: ``main_reset`` and ``ring_reset_main`` on
 ``clk``, ``ring_reset`` and ``main_reset_ring`` on ``ring_clk`` (the first word
-names the reset pin, the last the clock).
+names the reset pin, the last the clock). ``main_reset`` comes from one more
+flop behind the synchronizer, whose output is also brought out as
+``main_reset_next`` for the port buffers' ready registers.
 
 .. list-table:: ``iopmp_sequencer`` (``clk``)
    :header-rows: 1
@@ -382,8 +384,8 @@ its write issue in consecutive cycles.
      - from ``iopmp_sequencer`` on ``clk``, synchronized inside
 
 Every ``iopmp_sync`` is instantiated inside these units. ``iopmp_reset_sync``
-has ports ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n`` and the four
-resets.
+has ports ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, the four resets
+and ``main_reset_next``.
 
 Ring handshake
 ^^^^^^^^^^^^^^
@@ -395,16 +397,29 @@ the payload and hands it to the sequencer. When the sequencer is done, the
 main side holds the result, flips its acknowledge toggle, and the ring node
 captures the result when it sees the synchronized acknowledge.
 
-Each reset is synchronized into both domains. Both sides of the handshake are
-held clear while either reset is active, because clearing one toggle alone
-makes a false request or acknowledge. The main side clears within four cycles
-of ``clk`` and the ring side within four cycles of ``ring_clk``, so a cleared
-acknowledge toggle could reach the ring side before its own reset does. The
-acknowledge therefore passes three synchronizer stages against two for the
-resets. A ring reset never aborts an access that the main side has captured:
-the sequencer finishes it and its result is discarded, and the main side takes
-no new request until the sequencer is idle. A main reset clears the sequencer,
-and the ring node answers the outstanding access with one error.
+Each reset is synchronized into both domains. The ring reset holds both sides
+of the handshake clear, because clearing one toggle alone makes a false
+request or acknowledge. The main side clears within four cycles of ``clk`` and
+the ring side within four cycles of ``ring_clk``, so a cleared acknowledge
+toggle could reach the ring side before its own reset does. The acknowledge
+therefore passes three synchronizer stages against two for the ring reset. A
+ring reset never aborts an access that the main side has captured: the
+sequencer finishes it and its result is discarded, and the main side takes no
+new request until the sequencer is idle.
+
+The main reset clears neither toggle, because the ring node could take a
+cleared acknowledge toggle for an acknowledge. The main logic enters reset one
+edge of ``clk`` after the synchronizer's output, and the port buffers clear
+their ready registers from that output, so no request is accepted at an edge
+at which the logic behind the port is in reset. The main side acknowledges an
+access that its reset cuts short, or one that arrives during the reset, with
+an error and zero data. An access that the sequencer finished before the reset
+reached it keeps its normal answer, and the sequencer holds that answer's
+error bit and data through the reset until the ring node has taken them. The
+ring node keeps waiting for the acknowledge through a main reset, and a main
+reset of the specification's minimum length is long enough that an access the
+ring node sends just before it sees the reset still meets the reset on the
+main side.
 
 Sequencer
 ^^^^^^^^^
