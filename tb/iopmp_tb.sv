@@ -166,6 +166,20 @@ package iopmp_tb_pkg;
     int walks = 0;
     longint walk_longest = 0;
 
+    // main reset seen from the ports
+    int flow_run = 0;
+    bit edge_watch = 1'b0;
+    int edge_count = 0;
+    longint edge_ps = 0;
+    longint fall_phase_ps = 0;
+    int taken_edge = -1;
+    int taken_port = 0;
+    int missing_edge = -1;
+    int edge_watches = 0;
+    int edge_tight = 0;
+    longint cut_first_new = NEVER;
+    int cut_decided = 0;
+
     // ring tracking
     bit ring_counting = 1'b1;
     int ring_fall_edges = 0;
@@ -214,6 +228,8 @@ package iopmp_tb_pkg;
     // traffic
     bit traffic_on = 1'b0;
     bit traffic_saturate = 1'b0;
+    bit traffic_pinned = 1'b0;
+    request_t pinned_request;
     int traffic_idle_pct = 20;
     int traffic_foreign_pct = 6;
     logic [SOURCE_W-1:0] traffic_sources [$];
@@ -247,6 +263,14 @@ package iopmp_tb_pkg;
     endfunction
 
     function void note_main_fall();
+      edge_watch = flow_run >= 24 && main_judge && !main_quiet && !main_counting;
+      edge_count = 0;
+      fall_phase_ps = now_ps() - edge_ps;
+      taken_edge = -1;
+      missing_edge = -1;
+      if (edge_watch) begin
+        edge_watches++;
+      end
       main_counting = 1'b1;
       main_fall_edges = 0;
       main_fall_ps = now_ps();
@@ -384,6 +408,9 @@ package iopmp_tb_pkg;
           judge_observation(observations[k]);
         end
       end
+      if (cut) begin
+        cut_first_new = windows[current_window].first_new;
+      end
       current_window = -1;
     endfunction
 
@@ -502,6 +529,12 @@ package iopmp_tb_pkg;
       int choice;
       longint span;
       int reach;
+      if (traffic_pinned) begin
+        request = pinned_request;
+        request.tag = next_tag[port];
+        next_tag[port] = next_tag[port] + 1;
+        return request;
+      end
       request = '0;
       if (traffic_sources.size() > 0 && !chance(traffic_foreign_pct)) begin
         request.source = traffic_sources[random_below(traffic_sources.size())];
@@ -632,12 +665,54 @@ package iopmp_tb_pkg;
       end
     endfunction
 
+    // with every port saturated one response leaves at each edge, and the response registers are reset with the
+    // port buffers, so the first edge without a response comes one edge after the logic behind the ports entered reset
+    function void watch_reset_edges();
+      logic [PORTS-1:0] taken_now;
+      bit flowing;
+      int entered;
+      taken_now = bus.req_valid & bus.req_ready;
+      flowing = (|taken_now) === 1'b1 && (|bus.rsp_valid) === 1'b1;
+      flow_run = flowing && bus.rst_n ? flow_run + 1 : 0;
+      edge_ps = now_ps();
+      if (!edge_watch) begin
+        return;
+      end
+      edge_count++;
+      if ((|taken_now) === 1'b1) begin
+        taken_edge = edge_count;
+        for (int port = PORTS - 1; port >= 0; port--) begin
+          if (taken_now[port] === 1'b1) begin
+            taken_port = port;
+          end
+        end
+      end
+      if (missing_edge < 0 && (|bus.rsp_valid) !== 1'b1) begin
+        missing_edge = edge_count;
+      end
+      if (missing_edge < 0) begin
+        return;
+      end
+      entered = missing_edge - 1;
+      if (taken_edge >= entered) begin
+        miss($sformatf("req%0d took a request at clk edge %0d after rst_n fell %0d ps after an edge, with the logic behind it in reset from edge %0d (no response at edge %0d)",
+                       taken_port, taken_edge, fall_phase_ps, entered, missing_edge));
+        edge_watch = 1'b0;
+      end else if (edge_count >= missing_edge + 4) begin
+        if (taken_edge == entered - 1) begin
+          edge_tight++;
+        end
+        edge_watch = 1'b0;
+      end
+    endfunction
+
     function void main_edge();
       request_t fresh;
       logic [PORTS-1:0] accepted_now;
       int pending;
       bit quiet_port;
       cycle++;
+      watch_reset_edges();
       main_reset_edge();
       if (failed) begin
         return;
@@ -760,6 +835,7 @@ package iopmp_tb_pkg;
       ring_in_flight = 1'b1;
       ring_access_cut = 1'b0;
       ring_access_dropped = 1'b0;
+      cut_first_new = NEVER;
       ring_tolerant = status_unsettled(ring_arrival_ps) && main_judge && !main_quiet && ring_wire.addr != RING_STATUS;
       ring_outstanding++;
       ring_accesses++;
@@ -911,6 +987,14 @@ package iopmp_tb_pkg;
         $display("%0.3f %s: error %0d data %h, model error %0d data %h", $realtime, ring_text(write, addr, data), seen.error, seen.data, predicted.error, predicted.data);
       end
       refused = '{error: 1'b1, data: '0};
+      if (ring_access_cut && cut_first_new != NEVER) begin
+        cut_decided++;
+      end
+      if (ring_access_cut && seen == refused && cut_first_new != NEVER) begin
+        miss($sformatf("%s answered with an error after the check accepted at cycle %0d saw its new contents (rst_n fell %0.3f ns after it arrived)",
+                       ring_text(write, addr, data), cut_first_new, real'(main_fall_ps - ring_arrival_ps) / 1000.0));
+        return;
+      end
       if (ring_access_cut) begin
         if (seen != predicted && seen != refused) begin
           fail($sformatf("%s cut by the main reset: expected error %0d data %h or an error, seen error %0d data %h",
@@ -2138,8 +2222,112 @@ package iopmp_tb_pkg;
         read_entry(domain, (index + 1) % ENTRIES);
         verify_cleared(1'b0);
       end
+
+      // writes that checks tell apart, and requests at every edge around the reset
+      domain = 1 + random_below(DOMAINS - 2);
+      index = random_below(ENTRIES);
+      commit_sweep(1'b0, 8'h91, domain, index, domain + 1);
+      commit_sweep(1'b1, 8'h91, domain, index, domain + 1);
+      edge_sweep(16);
       traffic_on = 1'b0;
       drain();
+    endtask
+
+    // set in a function, because Verilator 5.046 drops a member store in a task that clears the member again after a wait
+    function void saturate(bit pinned);
+      traffic_pinned = pinned;
+      traffic_saturate = 1'b1;
+      traffic_on = 1'b1;
+    endfunction
+
+    // rst_n falls in every quarter ring cycle of one write, while every port presents writes that the old contents
+    // deny and the new ones allow. The first pass has no reset and measures the transfer.
+    task commit_sweep(bit source_write, int source, int domain, int index, int open_domain);
+      ring_result_t seen;
+      ring_result_t predicted;
+      change_t change;
+      bit answered;
+      logic [ADDR_W-1:0] region;
+      logic [RING_ADDR_W-1:0] addr;
+      logic [RING_DATA_W-1:0] data;
+      int positions;
+      int decided;
+      region = 48'h6600_0000;
+      pinned_request = '0;
+      pinned_request.addr = region + 48'h40;
+      pinned_request.size = 3'd2;
+      pinned_request.burst = BURST_INCR;
+      pinned_request.write = 1'b1;
+      pinned_request.source = SOURCE_W'(source);
+      saturate(1'b1);
+      if (source_write) begin
+        addr = source_address(source);
+        data = 64'h100 | 64'(open_domain);
+      end else begin
+        addr = entry_address(domain, index);
+        data = napot(region, 4096, 1'b1, 1'b1, 1'b0);
+      end
+      positions = 0;
+      decided = cut_decided;
+      for (int position = -1; position < positions && !failed; position++) begin
+        if (source_write) begin
+          write_source(source, 0, 1'b0);
+          write_entry(open_domain, 0, napot('0, 64'h1_0000_0000_0000, 1'b1, 1'b1, 1'b0));
+        end else begin
+          write_source(source, domain, 1'b1);
+          write_entry(domain, index, napot(region, 4096, 1'b1, 1'b0, 1'b0));
+        end
+        run_cycles(8);
+        // 0.1 ns keeps the fall off the ring edges
+        if (position >= 0) begin
+          arm_pulse(1'b1, 1'b0, real'(position) * ring_period_ns / 4.0 + 0.1, 1'b0);
+        end
+        ring_send(1'b1, addr, data, predicted, change);
+        ring_wait(RING_LIMIT, seen, answered);
+        if (!answered) begin
+          fail($sformatf("%s with rst_n falling at sweep position %0d got no response", ring_text(1'b1, addr, data), position));
+          return;
+        end
+        if (position < 0) begin
+          positions = 4 * ring_transfer_edges;
+        end else begin
+          wait_pulse_done();
+          wait_status_ready();
+        end
+      end
+      traffic_pinned = 1'b0;
+      traffic_saturate = 1'b0;
+      if (cut_decided == decided && misses == 0) begin
+        fail($sformatf("no main reset of the sweep over %s fell after a check had seen the write", ring_text(1'b1, addr, data)));
+      end
+    endtask
+
+    // rst_n falls just after, just before and inside a clk cycle, and watch_reset_edges judges each fall
+    task edge_sweep(int count);
+      int watches;
+      int tight;
+      real phase;
+      watches = edge_watches;
+      tight = edge_tight;
+      saturate(1'b0);
+      for (int n = 0; n < count && !failed; n++) begin
+        run_cycles(40 + n);
+        case (n % 4)
+          0: phase = 0.001;
+          1: phase = real'(clk_period_ps - 1) / 1000.0;
+          default: phase = real'(clk_period_ps * (1 + random_below(99)) / 100) / 1000.0;
+        endcase
+        start_pulse(1'b1, 1'b0, 0.0, 1'b1);
+        pulse_phase = phase;
+        wait_pulse_done();
+        wait_walk();
+      end
+      traffic_saturate = 1'b0;
+      if (edge_watches - watches != count) begin
+        fail($sformatf("only %0d of %0d main resets fell on a saturated response stream", edge_watches - watches, count));
+      end else if (edge_tight == tight && misses == 0) begin
+        fail("no main reset of the sweep had a request taken at the last edge before the logic entered reset");
+      end
     endtask
 
     // a transfer at the second edge after ring_rst_n rises, the last one always ignored, then an access at the fourth
@@ -2816,6 +3004,8 @@ package iopmp_tb_pkg;
       $display("checks %0d answered %0d, lone %0d, ring accesses %0d answered %0d dropped %0d, ring writes under traffic %0d telling %0d checks apart",
                accepted_total, responses_total, lone_count, ring_accesses, ring_responses, ring_dropped, windows.size(), informative);
       $display("main resets %0d, walks %0d (longest %0d cycles), ring resets %0d", main_resets, walks, walk_longest, ring_resets);
+      $display("main resets judged at the ports %0d (%0d with a request taken at the last edge before the reset), cut writes that had decided a check %0d",
+               edge_watches, edge_tight, cut_decided);
       $display("page crossings %0d of %0d checks", crossing_total, accepted_total);
       if (misses > 0) begin
         $display("%0d responses differed from the expected ones", misses);
