@@ -393,8 +393,8 @@ the logic behind it is in reset.
      - Minimum length
      - Timing
    * - ``rst_n``
-     - 60 ns low, six cycles of ``ring_clk`` at its nominal period, while both
-       clocks run
+     - six cycles of the slower clock low (60 ns at the nominal clocks), while
+       both clocks run
      - at most 937 ps of wire to the synchronizers, asserted and released at
        any phase
    * - ``ring_rst_n``
@@ -403,10 +403,10 @@ the logic behind it is in reset.
 
 After ``rst_n`` rises, the block clears every entry of every domain before it
 accepts a request, and every ``reqN_ready`` stays 0 until then. The interface
-document bounds this walk at 100 cycles of ``clk``. In every testbench run of
-T25's sign-off, 12 runs with up to 11 main resets each, the first
-``reqN_ready`` of 1 came 69 cycles of ``clk`` after ``rst_n`` rose. A ring
-access other than to ``STATUS`` during the walk is answered with an error.
+document bounds this walk at 100 cycles of ``clk``. A request accepted at
+the first three edges of ``clk`` after ``rst_n`` falls gets no response, so
+the initiators are reset with the block or idle. A ring access other than to
+``STATUS`` during the walk is answered with an error.
 After ``ring_rst_n`` rises, ``ring_in_valid`` is ignored at the first two
 edges of ``ring_clk`` and always taken from the fourth (interface document,
 section Resets).
