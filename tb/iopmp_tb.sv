@@ -44,6 +44,8 @@ package iopmp_tb_pkg;
   localparam int HOLD_STRETCH = 28;
   localparam int WALK_LIMIT = 100;
   localparam real RESET_LENGTH = 60.0;
+  localparam real SLOW_REGISTERS_NS = 37.0;
+  localparam real SLOW_RESET_NS = 33.0;
   localparam longint RING_SETTLE_PS = 35000;
   localparam logic [ADDR_W-1:0] SPACE_TOP = '1;
   localparam int BLOCK_BITS = $clog2(ENTRIES);
@@ -108,7 +110,9 @@ package iopmp_tb_pkg;
     bit verbose = 1'b0;
     int unsigned seed = 1;
     real period_ns = 0.937;
+    real base_period_ns = 0.937;
     real ring_period_ns = 10.0;
+    real reset_length_ns = RESET_LENGTH;
     real clk_high = 0.468;
     real clk_low = 0.469;
     longint clk_period_ps = 937;
@@ -341,6 +345,25 @@ package iopmp_tb_pkg;
 
     function bit ring_busy();
       return ring_queue.size() > 0 || ring_wire_valid || ring_in_flight || current_window >= 0 || now_ps() < ring_idle_from_ps;
+    endfunction
+
+    // the specification's bound of 43 clk cycles plus 6 ring_clk cycles, doubled for an access that waits behind an earlier one
+    function int ring_limit();
+      longint bound;
+      bound = 2 * ((43 * clk_period_ps + 6 * ring_period_ps) / ring_period_ps + 1);
+      return bound > RING_LIMIT ? int'(bound) : RING_LIMIT;
+    endfunction
+
+    // a reset pulse lasts six cycles of the slower clock
+    function void apply_period(real period);
+      period_ns = period;
+      clk_period_ps = longint'(period * 1000.0 + 0.5);
+      clk_high = real'(clk_period_ps / 2) / 1000.0;
+      clk_low = real'(clk_period_ps - clk_period_ps / 2) / 1000.0;
+      reset_length_ns = 6.0 * (period > ring_period_ns ? period : ring_period_ns);
+      if (reset_length_ns < RESET_LENGTH) begin
+        reset_length_ns = RESET_LENGTH;
+      end
     endfunction
 
     function bit all_drained();
@@ -1025,7 +1048,7 @@ package iopmp_tb_pkg;
       change_t change;
       bit answered;
       ring_send(write, addr, data, predicted, change);
-      ring_wait(RING_LIMIT, seen, answered);
+      ring_wait(ring_limit(), seen, answered);
       if (!answered) begin
         fail($sformatf("%s got no response", ring_text(write, addr, data)));
       end
@@ -1132,6 +1155,17 @@ package iopmp_tb_pkg;
 
     task run_cycles(int count);
       repeat (count) @(posedge bus.clk);
+    endtask
+
+    // the period of clk changes only with the ports drained and no ring access outstanding
+    task set_clock(real period);
+      bit traffic;
+      traffic = traffic_on;
+      traffic_on = 1'b0;
+      drain();
+      apply_period(period);
+      run_cycles(4);
+      traffic_on = traffic;
     endtask
 
     // upsets are applied with nothing in flight
@@ -1355,9 +1389,11 @@ package iopmp_tb_pkg;
       pulse_armed = 1'b1;
     endfunction
 
+    // woken by the reset rising as well, because a transfer queued for the second ring_clk edge after it would miss
+    // that edge while waiting for a slow clk
     task wait_pulse_done();
       while (!pulse_done) begin
-        @(posedge bus.clk);
+        @(posedge bus.clk or posedge bus.rst_n or posedge bus.ring_rst_n);
       end
     endtask
 
@@ -1837,6 +1873,9 @@ package iopmp_tb_pkg;
       change_t change;
       bit answered;
       logic [RING_ADDR_W-1:0] invalid [12] = '{16'h0080, 16'h00ff, 16'h3fff, 16'h3f80, 16'h4100, 16'h41ff, 16'h7fff, 16'h8001, 16'h8080, 16'h9000, 16'hc000, 16'hffff};
+      logic [RING_DATA_W-1:0] patterns [12] = '{64'h5555_5555_5555_5555, 64'haaaa_aaaa_aaaa_aaaa, 64'h3333_3333_3333_3333, 64'hcccc_cccc_cccc_cccc,
+                                                64'h0f0f_0f0f_0f0f_0f0f, 64'hf0f0_f0f0_f0f0_f0f0, 64'h00ff_00ff_00ff_00ff, 64'hff00_ff00_ff00_ff00,
+                                                64'h0000_ffff_0000_ffff, 64'hffff_0000_ffff_0000, 64'h0000_0000_ffff_ffff, 64'hffff_ffff_0000_0000};
 
       // stored form
       read_status(status);
@@ -1903,7 +1942,7 @@ package iopmp_tb_pkg;
       ring_send(1'b0, entry_address(11, 6), '0, predicted, change);
       ring_poke(1'b1, source_address(8'h44), 64'h107);
       model.note_overrun();
-      ring_wait(RING_LIMIT, seen, answered);
+      ring_wait(ring_limit(), seen, answered);
       if (!answered) begin
         fail("ring read with an overrun behind it got no response");
       end
@@ -1913,7 +1952,7 @@ package iopmp_tb_pkg;
       read_status(status);
       ring_send(1'b1, entry_address(11, 40), na4(48'h4_0000, 1'b1, 1'b1, 1'b0), predicted, change);
       ring_poke(1'b1, RING_STATUS, 64'h2);
-      ring_wait(RING_LIMIT, seen, answered);
+      ring_wait(ring_limit(), seen, answered);
       if (!answered) begin
         fail("ring write with an overrun behind it got no response");
       end
@@ -1932,6 +1971,24 @@ package iopmp_tb_pkg;
       read_source(8'h33);
       write_status(64'h2);
       read_status(status);
+
+      // every stored bit at 0 and at 1 with clk slow against ring_clk
+      set_clock(SLOW_REGISTERS_NS);
+      for (int n = 0; n < $size(patterns); n++) begin
+        write_entry(14, 2 * n, patterns[n]);
+      end
+      for (int n = 0; n < $size(patterns); n++) begin
+        read_entry(14, 2 * n);
+      end
+      write_entry(14, 2, ~patterns[1]);
+      read_entry(14, 2);
+      ring_access(1'b1, source_address(8'h55), patterns[0], seen);
+      ring_access(1'b1, source_address(8'haa), patterns[1], seen);
+      read_source(8'h55);
+      read_source(8'haa);
+      read_status(status);
+      set_clock(base_period_ns);
+      read_entry(14, 0);
     endtask
 
     // a few of the programmed locations and some others read back over the ring
@@ -2211,7 +2268,7 @@ package iopmp_tb_pkg;
         traffic_focus.push_back(48'h5000_0000);
         arm_pulse(1'b1, 1'b0, real'(k) * ring_period_ns + 5.0, 1'b1);
         ring_send(1'b1, entry_address(domain, (index + 1) % ENTRIES), napot(48'h5000_0000, 8, 1'b1, 1'b0, 1'b0), predicted, change);
-        ring_wait(RING_LIMIT, seen, answered);
+        ring_wait(ring_limit(), seen, answered);
         if (!answered) begin
           fail($sformatf("ring write with rst_n falling in its ring cycle %0d got no response", k));
           return;
@@ -2283,7 +2340,7 @@ package iopmp_tb_pkg;
           arm_pulse(1'b1, 1'b0, real'(position) * ring_period_ns / 4.0 + 0.1, 1'b0);
         end
         ring_send(1'b1, addr, data, predicted, change);
-        ring_wait(RING_LIMIT, seen, answered);
+        ring_wait(ring_limit(), seen, answered);
         if (!answered) begin
           fail($sformatf("%s with rst_n falling at sweep position %0d got no response", ring_text(1'b1, addr, data), position));
           return;
@@ -2350,7 +2407,7 @@ package iopmp_tb_pkg;
         expect_new = model.access(write, addr, '0, change);
         model.apply(undo);
       end
-      ring_wait(RING_LIMIT, seen, answered);
+      ring_wait(ring_limit(), seen, answered);
       ring_custom = 1'b0;
       if (!answered) begin
         fail("ring access at the fourth ring_clk edge after ring_rst_n rose got no response");
@@ -2381,7 +2438,7 @@ package iopmp_tb_pkg;
       ring_send(1'b0, entry_address(0, 0), '0, predicted, change);
       ring_poke(1'b0, RING_STATUS, '0);
       model.note_overrun();
-      ring_wait(RING_LIMIT, seen, answered);
+      ring_wait(ring_limit(), seen, answered);
     endtask
 
     task test_reset_ring();
@@ -2423,7 +2480,7 @@ package iopmp_tb_pkg;
         data = napot(48'h6000_0000, 4096, 1'b1, k % 2 == 0, 1'b0);
         arm_pulse(1'b0, 1'b1, real'(k) * ring_period_ns + 5.0, 1'b0);
         ring_send(1'b1, entry_address(domain, index), data, predicted, change);
-        ring_wait(RING_LIMIT, seen, answered);
+        ring_wait(ring_limit(), seen, answered);
         after_ring_reset(1'b0, entry_address(domain, index), k > 0, 1'b1);
         read_entry(domain, index + 1);
       end
@@ -2431,8 +2488,23 @@ package iopmp_tb_pkg;
       // a source write cut off the same way
       arm_pulse(1'b0, 1'b1, 2.0 * ring_period_ns + 5.0, 1'b0);
       ring_send(1'b1, source_address(traffic_sources[1]), 64'h100 | 64'(domain), predicted, change);
-      ring_wait(RING_LIMIT, seen, answered);
+      ring_wait(ring_limit(), seen, answered);
       after_ring_reset(1'b0, source_address(traffic_sources[1]), 1'b1, 1'b1);
+
+      // clk slow against ring_clk, so the main side can still be working on the write when it sees the ring reset
+      // end; the pulse starts four or more clk cycles after the write arrives, when the main side has taken it
+      set_clock(SLOW_RESET_NS);
+      write_entry(domain, 1, napot(48'h6000_0000, 4096, 1'b1, 1'b0, 1'b0));
+      transfer = ring_transfer_edges;
+      for (int k = 0; (4 + 3 * k) * clk_period_ps < longint'(transfer) * ring_period_ps; k++) begin
+        set_overrun();
+        data = napot(48'h6000_0000, k % 2 == 0 ? 8192 : 4096, 1'b1, 1'b0, 1'b0);
+        arm_pulse(1'b0, 1'b1, real'(4 + 3 * k) * period_ns + 2.5, 1'b0);
+        ring_send(1'b1, entry_address(domain, 1), data, predicted, change);
+        ring_wait(ring_limit(), seen, answered);
+        after_ring_reset(1'b0, entry_address(domain, 1), 1'b1, k == 0);
+      end
+      set_clock(base_period_ns);
       run_cycles(100);
       traffic_on = 1'b0;
       drain();
@@ -2477,7 +2549,7 @@ package iopmp_tb_pkg;
         data = napot(48'h7000_0000, 64, 1'b0, 1'b1, 1'b0);
         arm_pulse(1'b1, 1'b1, real'(k) * ring_period_ns + 5.0, 1'b1);
         ring_send(1'b1, entry_address(domain, index + 1), data, predicted, change);
-        ring_wait(RING_LIMIT, seen, answered);
+        ring_wait(ring_limit(), seen, answered);
         wait_pulse_done();
         after_ring_reset(1'b0, entry_address(domain, index), 1'b1, 1'b0);
         wait_status_ready();
@@ -3036,10 +3108,9 @@ package iopmp_tb_pkg;
       for (int warm = 0; warm < 8; warm++) begin
         void'(random64());
       end
-      clk_period_ps = longint'(period_ns * 1000.0 + 0.5);
-      clk_high = real'(clk_period_ps / 2) / 1000.0;
-      clk_low = real'(clk_period_ps - clk_period_ps / 2) / 1000.0;
       ring_period_ps = longint'(ring_period_ns * 1000.0 + 0.5);
+      base_period_ns = period_ns;
+      apply_period(period_ns);
     endfunction
 
     task run();
@@ -3220,7 +3291,7 @@ module iopmp_tb;
         if (runner.pulse_ring) begin
           bus.ring_rst_n = 1'b0;
         end
-        #(RESET_LENGTH);
+        #(runner.reset_length_ns);
         if (runner.pulse_main) begin
           bus.rst_n = 1'b1;
         end
