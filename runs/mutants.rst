@@ -427,3 +427,27 @@ an idle read of the mutant that followed the reset, so the assumptions do not
 exclude that case. No test was added to the bench, because no legal stimulus
 shows the mutant. The sign-off draw still lists 96 as a survivor, because its
 own check does not replace it.
+
+After the main reset repair
+---------------------------
+
+The interface document now allows either clock at any frequency up to its
+nominal one, in any ratio, and the bench runs clk slow against ``ring_clk``
+in two stretches: 37 ns in ``registers`` (entry writes whose data sets and
+clears every stored bit, read back) and 33 ns in ``reset_ring`` (a ring reset
+of six clk cycles while the main side finishes an entry write, then a read of
+that entry). Two of the four survivors above are caught there, each applied
+by hand to a copy of the RTL:
+
+.. code-block:: text
+
+   held write data bit 21 stuck at 1 (registers):
+   BENCH FAIL ring  read 0e00 data 0000000000000000: expected error 0 data 001d555555555555, seen error 0 data 801d555555755555
+   discard stuck at 0 (reset_ring, seed 5):
+   BENCH FAIL ring  read 2c01 data 0000000000000000 after a ring reset cut off the write before it: expected data 0011c000180003ff, seen error 0 data 0000000000000000
+
+The sign-off command's draw on that bench catches 28 of 30 over all modules
+and 18 of 20 in control logic at the top. The survivors are the source row
+enable and the idle SRAM enable over all modules, and survivors 94 and 110 in
+control logic, for the reasons given above. Gate-level runs and coverage with
+these stretches ran in the sign-off runs recorded in the run table.
