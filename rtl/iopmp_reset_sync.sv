@@ -17,35 +17,37 @@ module iopmp_reset_sync (
   logic main_run_ring;
 
   // main clock
-  // the main logic enters reset one edge after the synchronizer, so that the request ports can read
-  // not ready at the first edge at which the logic behind them is in reset
-  iopmp_sync u_main_sync (
-    .clk(clk),
-    .d  (rst_n),
-    .q  (main_run_next)
+  // the main logic enters reset at the third stage, so that the request ports, which read the second,
+  // are not ready at the first edge at which the logic behind them is in reset
+  iopmp_sync #(
+    .DEPTH(3)
+  ) u_main_sync (
+    .clk    (clk),
+    .d      (rst_n),
+    .q_early(main_run_next),
+    .q      (main_run)
   );
 
-  always_ff @(posedge clk) begin
-    main_run <= main_run_next;
-  end
-
   iopmp_sync u_ring_main_sync (
-    .clk(clk),
-    .d  (ring_rst_n),
-    .q  (ring_run_main)
+    .clk    (clk),
+    .d      (ring_rst_n),
+    .q_early(),
+    .q      (ring_run_main)
   );
 
   // ring clock
   iopmp_sync u_ring_sync (
-    .clk(ring_clk),
-    .d  (ring_rst_n),
-    .q  (ring_run)
+    .clk    (ring_clk),
+    .d      (ring_rst_n),
+    .q_early(),
+    .q      (ring_run)
   );
 
   iopmp_sync u_main_ring_sync (
-    .clk(ring_clk),
-    .d  (rst_n),
-    .q  (main_run_ring)
+    .clk    (ring_clk),
+    .d      (rst_n),
+    .q_early(),
+    .q      (main_run_ring)
   );
 
   assign main_reset_next = !main_run_next;

@@ -29,9 +29,10 @@ module iopmp_ring_main
   logic take;
 
   iopmp_sync u_request_sync (
-    .clk(clk),
-    .d  (request_toggle),
-    .q  (request_synced)
+    .clk    (clk),
+    .d      (request_toggle),
+    .q_early(),
+    .q      (request_synced)
   );
 
   // handshake

@@ -41,15 +41,17 @@ module iopmp_ring_node
   iopmp_sync #(
     .DEPTH(3)
   ) u_ack_sync (
-    .clk(ring_clk),
-    .d  (ack_toggle),
-    .q  (ack_synced)
+    .clk    (ring_clk),
+    .d      (ack_toggle),
+    .q_early(),
+    .q      (ack_synced)
   );
 
   iopmp_sync u_ready_sync (
-    .clk(ring_clk),
-    .d  (main_ready),
-    .q  (ready_synced)
+    .clk    (ring_clk),
+    .d      (main_ready),
+    .q_early(),
+    .q      (ready_synced)
   );
 
   // access decode

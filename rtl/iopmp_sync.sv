@@ -3,6 +3,7 @@ module iopmp_sync #(
 ) (
   input  logic clk,
   input  logic d,
+  output logic q_early,
   output logic q
 );
 
@@ -12,6 +13,8 @@ module iopmp_sync #(
     stage <= {stage[DEPTH-2:0], d};
   end
 
+  // q one edge early, which has passed two stages only where DEPTH is 3 or more
+  assign q_early = stage[DEPTH-2];
   assign q = stage[DEPTH-1];
 
 endmodule
