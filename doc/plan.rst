@@ -288,8 +288,8 @@ Spine unit ports
 Resets inside the spine are synchronous and active high. ``iopmp_reset_sync``
 turns the two reset pins into four: ``main_reset`` and ``ring_reset_main`` on
 ``clk``, ``ring_reset`` and ``main_reset_ring`` on ``ring_clk`` (the first word
-names the reset pin, the last the clock). ``main_reset`` comes from one more
-flop behind the synchronizer, whose output is also brought out as
+names the reset pin, the last the clock). ``main_reset`` comes from a
+synchronizer of three stages, whose second stage is also brought out as
 ``main_reset_next`` for the port buffers' ready registers.
 
 .. list-table:: ``iopmp_sequencer`` (``clk``)
