@@ -768,6 +768,28 @@ hold is not meaningful. Area is standard-cell area without macros.
      - sign-off DRC, LVS and routing clean
      - 2,557.1 (with spares)
      - :doc:`recovery`
+   * - S26
+     - slice
+     - ``845c7d9``
+     - GDS and views for the main reset repair's top; final stage in two held rounds (279 nets, 1,222 s); sign-off fails ``equiv`` (12 spare flops behind clock gates undecided)
+     - +14.5
+     - 0
+     - +9.5 (FF)
+     - 0
+     - sign-off DRC, LVS and routing clean
+     - 2,554.1 (with spares)
+     - :doc:`reset_repair`
+   * - T35
+     - top
+     - ``845c7d9``
+     - global route, stopped: the main reset's third flop as a scan flop on a padded leaf, -130 ps at the source table rows, repair without progress after 50 minutes
+     - -43.0 (global route)
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`reset_repair`
    * - M1
      - both
      - ``e4d5e31``

@@ -1,0 +1,118 @@
+Main reset repair and the spine's grid without M7 (S26, T35, T36)
+==================================================================
+
+Three faults of release 1.1's top were mended in one layout: a ring write
+that the main side had finished was answered with an error when ``rst_n``
+fell just after it, a request could be taken at the edge at which its port
+buffer entered reset, and the core grid's M7 straps took about a tenth of M7
+over the spine and the south block. The slice's RTL did not change. Both
+levels were laid out again from main's flow, the slice as S26 and the top as
+T36, after T35 was stopped at global route.
+
+RTL
+---
+
+The acknowledge toggle crossed three ``ring_clk`` stages and the main reset
+two, so an acknowledge that the main side sent up to about two ring cycles
+before ``rst_n`` fell was overtaken by the reset on the ring side, which then
+answered with an error. The main reset no longer clears the acknowledge
+toggle, and the ring side no longer acts on the main reset for an access it
+has sent. The main side acknowledges an access that its reset cuts short, or
+one that arrives during the reset, with an error and zero data
+(``cut_short``), and keeps the sequencer's answer of an access it finished.
+The ring reset still clears both toggles, and the third acknowledge stage
+keeps the toggle that it clears from looking like an acknowledge.
+
+The port buffers cleared their registered ``request_ready`` with the reset
+that cleared the buffer, so ready was still 1 at the buffer's first reset
+edge. The main reset synchronizer now has three stages. The main logic takes
+its reset from the third, and the ports' ready registers are cleared from the
+second, so ready reads 0 from the first edge at which the logic behind the
+port is in reset. Requests can still be taken at the first three edges after
+``rst_n`` falls, before any main logic is in reset, and they get no
+response. The ring node's ``take`` and the main side's ``take`` are gated by
+their resets without a register and needed no change.
+
+The top-level testbench's ``reset_main`` run has two new cases. On the RTL
+before the repair (``7bafd63``) they fail:
+
+.. code-block:: text
+
+   ring write 2507 data 0003c000198001ff answered with an error after the check accepted at cycle 67749 saw its new contents (rst_n fell 45.100 ns after it arrived)
+   ring write 4091 data 0000000000000126 answered with an error after the check accepted at cycle 78578 saw its new contents (rst_n fell 22.600 ns ...)
+   req1 took a request at clk edge 3 after rst_n fell 205 ps after an edge, with the logic behind it in reset from edge 3 (no response at edge 4)
+
+The entry write failed at 2 of 32 quarter-ring-cycle positions and the
+``SOURCE`` write at 3 of 24, and 31 of 32 watched resets in ``reset_main``
+and all 4 in ``reset_both`` failed the port check. On the repaired RTL every
+run passes, and 29 cut writes whose new contents had already decided a check
+were answered normally. The port check finds the edge at which the main logic
+enters reset from the ports alone: with every port saturated one response
+leaves at each edge, and the first missing one comes one edge after the
+response registers, which share the port buffers' reset, were cleared.
+
+Power grid
+----------
+
+The core grid drew 0.544 um ``VDD`` and ``VSS`` M7 straps every 10.8 um
+over the whole die. Over the spine and the south block they are gone, and
+the slices keep their own M7 straps. M6 and M8 both run east to west in
+ASAP7, and pdngen joins only crossing shapes, so the spine's grid reaches M8
+through via stacks from its M5 straps where they cross M8. A stack's M6
+landing must not touch an M6 strap of the other net, so each M8 strap lies
+in a gap between M6 strap pairs. With the earlier M8 straps (1.6 um apart at
+a 21.6 um pitch) one net's straps lay over M6 straps and pdngen left that net
+without stacks, so the M8 straps now alternate between the nets every 5.4 um,
+one in each gap. On T36's floorplan there are 856 stacks a net outside the
+slices and no M7 power shape there.
+
+S26, the slice
+--------------
+
+S26 is main's slice flow from a clean build folder, 8 threads, 61 minutes to
+its views. The final stage repaired 94 cells and routed 279 nets in two held
+rounds (router 1,222 s). Sign-off:
+
+.. code-block:: text
+
+   SIGNOFF FAIL iopmp_slice (not signed off): 27 passed; failed: equiv; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=2554.1 power_mw=15.658 setup_slack_ns=0.01448 hold_slack_ns=0.009457 cell_power_mw=3.378
+
+``equiv`` leaves 12 of the 32 spare flops undecided. Each spare flop takes the
+nearest leaf that clocks a flop, through clock gates as well, so these hang
+behind gates and keep their own state while the gate is shut. S25's spare
+flops stood on ungated leaves and were proved. Hanging them on ungated leaves
+only needs the slice laid out again, so the item stands in
+``signoff/pending``. The figures were recorded with ``--record``.
+
+T35, stopped at global route
+----------------------------
+
+T35 put the main reset's third flop outside the synchronizer wrapper, so the
+flow swapped it for a scan flop, stitched it into chain 0 and hung it on a
+padded register leaf (clock at 507 ps against about 290 ps before padding).
+It launched the reset about 200 ps later than the synchronizer had:
+
+.. code-block:: text
+
+   u_source_table/g_row[228].row[1]$_DFF_P_/D   -87.00 (VIOLATED)   (4_cts.odb, placement parasitics)
+       0* |  ... | -130.212 | ... | 234 | u_source_table/g_row\[208\].row\[1\]$_DFF_P_/D   (global route)
+     180* |  ... |  -43.041 | ... | 234 | scan_out[0]
+
+The global route's repair ran 50 minutes without progress and was stopped.
+The third flop moved into ``iopmp_sync`` (``DEPTH`` 3, with the second
+stage brought out), which keeps it plain, out of the chains and with the
+other synchronizer flops, and T36 started from synthesis.
+
+T36, the top
+------------
+
+T36 reached global route in 10 minutes, with 311 and 54 hold buffers from
+the tree stage's two calls and 59 more at global route. The repair at global
+route met 21 endpoints under zero and left one (``scan_out[0]`` at -16.9 ps
+in the flow's own timing, which times the scan ports at the functional
+period). Global route had no overflow, and M7 carried 0.29% of its
+resources (M5 10.35%, M6 1.41%). A command meant for T35 also stopped
+T36's make while its global route ran; the router's process ran on to its
+end, wrote its database and log, and the stage's done mark was then set by
+hand before make went on from detailed route.
