@@ -829,3 +829,4 @@ hold is not meaningful. Area is standard-cell area without macros.
    mutants
    page_eco
    recovery
+   reset_repair
