@@ -48,14 +48,14 @@ testbench run (``+test=...``) or the flow run that covers the finding.
        The main side answers an access that its reset cuts short, or one that
        arrives during it, with an error and zero data, an access finished
        before the reset keeps its held answer, and the ring side waits for
-       the acknowledge through the reset. The main logic enters reset one
-       ``clk`` edge after its synchronizer, and the request ports go not
-       ready from the synchronizer's output. Each reset's minimum length
+       the acknowledge through the reset. The main reset synchronizer has
+       three stages. The main logic takes its reset from the third and the
+       request ports' ready registers from the second. Each reset's minimum length
        covers both clocks' synchronizers and the handshake.
      - ``reset_main``, ``reset_ring``, ``reset_both`` (ring responses counted
        against accesses); a main reset swept in quarter cycles of
-       ``ring_clk`` over an entry write and over a source write, in the
-       top-level testbench
+       ``ring_clk`` over an entry write and over a source write, and a port
+       check at every main reset under saturated traffic, in ``reset_main``
    * - R4
      - SRAM read (240 ps derated), NAPOT mask, masked 46-bit compare, cover
        and mode select, and the four-lane priority with the carried result
