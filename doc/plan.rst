@@ -408,10 +408,11 @@ sequencer finishes it and its result is discarded, and the main side takes no
 new request until the sequencer is idle.
 
 The main reset clears neither toggle, because the ring node could take a
-cleared acknowledge toggle for an acknowledge. The main logic enters reset one
-edge of ``clk`` after the synchronizer's output, and the port buffers clear
-their ready registers from that output, so no request is accepted at an edge
-at which the logic behind the port is in reset. The main side acknowledges an
+cleared acknowledge toggle for an acknowledge. The main reset synchronizer has
+three stages. The main logic takes its reset from the third, and the port
+buffers clear their ready registers from the second, one edge earlier, so no
+request is accepted at an edge at which the logic behind the port is in
+reset. The main side acknowledges an
 access that its reset cuts short, or one that arrives during the reset, with
 an error and zero data. An access that the sequencer finished before the reset
 reached it keeps its normal answer, and the sequencer holds that answer's
