@@ -790,6 +790,17 @@ hold is not meaningful. Area is standard-cell area without macros.
      - 
      - 
      - :doc:`reset_repair`
+   * - T36
+     - top
+     - ``03d7a20``
+     - detailed route clean (72 minutes); final stage repaired 198 cells and was in round 1 (489 nets, 143 violations after the router's second pass) when its processes ended; no GDS or sign-off
+     - +9.8 (extracted, before the final repair)
+     - 
+     - +9.1 (FF, extracted)
+     - 0
+     - 0 at detailed route
+     - 
+     - :doc:`reset_repair`
    * - M1
      - both
      - ``e4d5e31``

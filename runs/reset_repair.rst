@@ -116,3 +116,30 @@ resources (M5 10.35%, M6 1.41%). A command meant for T35 also stopped
 T36's make while its global route ran; the router's process ran on to its
 end, wrote its database and log, and the stage's done mark was then set by
 hand before make went on from detailed route.
+
+Detailed route took 72 minutes with 8 threads and ended with no violation
+(8,147, 1,413 and 843 after the first three passes). On the extracted wires
+the routed top had +9.77 ps of setup at SS and +9.12 ps of hold at FF in the
+final stage's own timing. Its repair added or changed 198 cells (142 buffers
+for 128 slew violations, 14 resized on 13 setup endpoints, 6 hold buffers)
+and estimated +40.80 ps and +11.17 ps, which left 489 nets to route with
+25,002 held:
+
+.. code-block:: text
+
+   [INFO FLW-1010] the repair added or changed 198 cells and removed 0
+   [INFO FLW-1012] 489 nets to route, listed in final_nets_1.txt
+   [INFO DRT-0199]   Number of violations = 6214.
+   [INFO DRT-0199]   Number of violations = 143.
+
+The router's third pass of round 1 was the last line written: the run's
+processes had ended by the time the work had to land, without a final
+database. T36 therefore has no GDS, no sign-off run, no flat timing and none
+of the own checks that read the routed top. Still to run: the final stage
+from the repaired database (``make gds-top``), ``signoff run
+signoff/iopmp.toml -j 8 --record``, ``make scan-top``, ``scripts/cell_checks``,
+``scripts/spare_check`` on the top, ``scripts/flat_timing`` with the S26 pair,
+``make picture`` and ``make handoff``. The slice's own checks ran on S26:
+``make scan-slice`` (every chain shifts, the cut chain refused),
+``scripts/spare_check`` with its bad cases refused, ``scripts/xcheck`` with
+its bad copy refused, and ``make formal`` (both proofs pass).
