@@ -10,7 +10,7 @@ logic is the spine, and eight mirrored instances of the hardened slice
 
 ![Routed top: eight slices with their cells (blue) and SRAMs (amber), the spine's and south block's cells (green) and the clock trunk (red)](runs/iopmp_layout.png)
 
-The picture is the routed top of run T25 in [runs](runs/index.rst), drawn by
+The picture is release 1.0's routed top, run T25 in [runs](runs/index.rst), drawn by
 `make picture`'s script from the final databases of both levels: slices with
 their cells (blue) and four SRAMs each (amber), the spine's repeaters and the
 south block's cells (green), and the clock trunk up the spine's axis with its
@@ -21,105 +21,104 @@ four pair taps (red).
 | Release | Commit | What it is | Figures | Rebuild |
 |---|---|---|---|---|
 | 1.0 | `62a823a` | first layout, signed off | slice S10, top T25 ([runs/make_signoff.rst](runs/make_signoff.rst)) | `make signoff` at `62a823a` |
-| 1.1 | `0927e90` | release 1.0 with the 4 KB page rule added by an ECO on the routed top, signed off | S12, T27, T27Q ([runs/page_eco.rst](runs/page_eco.rst)) | `make signoff` at `0927e90` |
-| 2.0 | main, not released | a new layout of release 1.1's function that gives back the top's hold-buffer area and cell power and carries spare cells | baseline S13, T28; trials T29 to T31, S14 to S20; first builds to the end S21, T32 ([runs/recovery.rst](runs/recovery.rst)) | `make signoff` on main |
+| 1.1 | `0927e90` | release 1.0 with the 4 KB page rule added by an ECO on the routed top, signed off; what integration holds | S12, T27, T27Q ([runs/page_eco.rst](runs/page_eco.rst)) | `make signoff` at `0927e90` |
+| 1.2 | `03d7a20` | release 1.1's function with the main reset repairs and the spine's grid without M7 straps, laid out again at both levels from main's flow, with spare cells; not finished: the top's final stage and sign-off have not run to the end | S26, T36 ([runs/reset_repair.rst](runs/reset_repair.rst)) | `make signoff` at `03d7a20` |
+| 2.0 | deferred | area and power recovery on a new base | trials and first builds S13 to S25, T28 to T34 ([runs/recovery.rst](runs/recovery.rst)) | |
 
-Release 1.1 is what integration holds. A clean `make signoff` of `62a823a`
-built both levels from a fresh clone to GDS in 4 hours 33 minutes and ended
-with "every level and every own check passed", with SIGNOFF PASS at
-`iopmp_slice` and `iopmp` and the release bars passed at both. A clean `make
-signoff` of `0927e90` rebuilt release 1.0's databases unchanged, ran the ECO
-on the routed top, and ended in 4 hours 53 minutes with SIGNOFF PASS at
-`iopmp_slice`, `iopmp` and the ECO's own configuration, which main no longer
-carries. The release bars passed at all three, and `make handoff-eco` at that
-commit builds release 1.1's views.
+Release 1.2 mends three faults of release 1.1's top. A ring write that the
+main side had finished is no longer answered with an error when `rst_n`
+falls just after it: the main reset leaves the acknowledge toggle alone, and
+the main side answers an access that its reset cuts short with an error. No
+request is taken at an edge at which the logic behind its port is in reset:
+the main reset synchronizer has three stages, and the ports' ready registers
+are cleared from the second. The core grid has no M7 straps over the spine
+and the south block, whose M5 straps reach M8 through via stacks, so M7 there
+is left to the spine's signals. The slice's RTL is unchanged, but both
+levels were laid out again with main's flow, which carries spare cells and
+the final stage with held wires, so release 1.2 is a new layout. Its slice
+is 157.248 um wide against release 1.1's 157.680 (the outline follows the
+synthesized area at 54% starting utilization) and its top 364.176 um wide
+against 365.040, so it is not a drop-in replacement at the outline. The page
+ECO's patches, scripts and sign-off configuration are kept under `eco/`,
+outside the build and CI; they run at `0927e90`, where `make eco-gds` drives
+them.
 
-Main now carries the page rule in its RTL (`rtl/iopmp_range.sv`), model and
-testbench, as release 1.1's patches made them, and the testbench and model
-are frozen for release 2.0. The slice's limits no longer add 3 mW to each
-SRAM on top of the 3.0 mW that its view already gives at full load on the
-workload, so releases 1.0 and 1.1 counted 6 mW a SRAM, and their power and
-IR figures are 12 mW too high in each slice and 96 mW in the block
-([doc/integration.rst](doc/integration.rst)). The figures in the table below
-are release 1.0's (S10 and T25 at `62a823a`), measured under the old limits;
-release 1.1 kept them (setup +33.8 ps, hold +10.2 ps at the top and +7.8 ps
-flat, hold buffers 7.78%, IR drop 1.51%).
+Release 1.2 is not finished. Its slice, S26, reached GDS and views and passed
+27 of its 28 sign-off checks (setup +14.5 ps at SS, hold +9.5 ps at FF, cell
+power 3.378 mW, IR drop 0.23%), and its figures are recorded in
+`runs/signoff.csv`. `equiv` left 12 of its 32 spare flops undecided: each
+spare flop takes the nearest leaf that clocks a flop, through clock gates as
+well, and these hang behind gates. Its scan shift, spare check, four-state
+start-up check and formal proofs pass. The top, T36, was routed with no
+violation (+9.8 ps setup, +9.1 ps hold on its extracted wires), and its final
+stage repaired 198 cells, but the stage's first held round had not finished
+when its processes ended, so there is no final database, GDS, sign-off run,
+flat timing or layout picture of release 1.2 yet. Every check that needs the
+top's final database stands in `signoff/pending`. The layout's inputs are
+those of `03d7a20`; later commits change documents, records and the
+pending list only.
 
-Release 2.0's flow on main (`1ee40c4` for the slice, `8b8d228` for the
-top) has built the slice S21 to GDS and the top T32 through its detailed
-route, whose final stage's held rounds left 176 and then 193 markers and
-whose route of every net was still running when these records were written
-([runs/recovery.rst](runs/recovery.rst)). S21's sign-off passed every check
-but three: `slack` (setup -2.9 ps at one SRAM output path, after the final
-stage's fallback routed every net again), `goals` (cell power 3.590 mW, 94.3%
-of the baseline's 3.809 against a goal of 90%; cell area 2,577.2 um2 with
-25.9 um2 of spares against 2,564.2; setup) and `record`. At global route T32
-has 2,111 hold cells, 1,473 of them on paths into the ungated registers,
-whose tree the spare flops had deepened from 2 to 3 levels to 6 to 7. The
-flow at `79f23c0` holds the spare flops off the clock while the tree is
-built and then puts each on its nearest register leaf
-(`flow/common/spare_clock.tcl`); in a trial to global route from T32's
-placement (T33) the top has 774 hold cells.
+Figures in the table are release 1.1's, which integration holds: S10 and T25
+at `62a823a`, which release 1.1's clean rebuild (S12, T27) repeated and its
+ECO (T27Q) kept. Power and IR figures marked "at 6 mW a SRAM" were measured
+under limits that added 3 mW to each SRAM's own 3 mW, so they are 12 mW too
+high in each slice and 96 mW in the block
+([doc/integration.rst](doc/integration.rst)).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Main clock | 937 ps, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | slice +13.2 ps setup, +7.8 ps hold (FF); top +33.8 ps setup, +10.2 ps hold (FF); flat +33.8 ps setup, +7.8 ps hold (FF); all extracted | S10, T25 |
+| Latency, request to response, no contention | at most 12 cycles | 11 cycles | bench `latency` |
+| Throughput | one check per cycle | 100.0000% over 10,240 cycles | bench `workload` |
+| Slice cells | 21,000 planned | 22,424 synthesized at `STAGES` = 4 | S10, `scripts/unit_cells` |
+| Spine cells | 17,600 planned (first 13,000) | 17,435 synthesized; 27,827 placed, with repeaters, the clock tree and 4,594 hold buffers | `scripts/unit_cells`, T25 `scripts/cell_checks` |
+| Slice starting utilization | 54%, 1.5:1, short edge on the spine | 54.00%, 157.680 x 105.840 um (16,688.9 um2 of 16,700), west edge 105.840 um | S10, `scripts/cell_checks` |
+| Top outline | from the slices, at most 191,000 um2 | 365.040 x 522.720 um (190,813.7 um2) | T25 |
+| Channels between slices | at most 12 um | 10.8 um | T25, `scripts/cell_checks` |
+| Insertion delay | at most 595 ps | 543.3 ps at SS, 346.3 ps at FF, largest over every sink, flat | T25, `scripts/flat_timing` |
+| Skew | 80 ps in a slice, 100 ps across levels | 47.5 ps in a slice at SS (21.3 ps at FF); across levels 79.0 ps at SS and 57.6 ps at FF; flat | T25, `scripts/flat_timing` |
+| Slice port budgets in all eight contexts | the slice's own budgets | all met: inputs +16.5 ps latest (SS) and +12.2 ps earliest (FF), outputs +14.7 ps (SS) and +21.5 ps (FF) | T25, `scripts/flat_timing` |
+| Power, TT workload | no limit | block 232.66 mW, slice 28.13 mW (at 6 mW a SRAM) | T27Q, S12 |
+| Clock slew | 60 ps at TT | slice 45.8 ps, top 36.0 ps | S10, T25 |
+| Hold buffers | under 10% of cell area | slice 2.19%, top 7.78%, flat 3.16% | T25, `scripts/cell_checks` |
+| SLVT share | at most 28% of cells | 0% | T25, `scripts/cell_checks` |
+| Static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.29%, top 1.51% (at 6 mW a SRAM) | S10, T27Q |
+| Mutants | 26 of 30, 14 of 20 | top 27/30 and 19/20, slice 30/30 and 15/20 at release; slice 19/20 with its port testbench; the survivors of a stage check flag and of an idle SRAM read proved to change no port | S10, T25, [runs/mutants.rst](runs/mutants.rst) |
+| RTL coverage | 90% of lines and branches | top 99.5% and 99.4%, slice 100% and 100% | S10, T25 |
+| DRC, LVS | no class of error beyond a stock block's | clean at both levels (DRC on the windows that `signoff` samples) | S10, T25 |
+| Scan | every chain shifts | every chain of the routed top and slices shifts; a cut chain is refused | T25, `scripts/scan_shift_sim` |
 
 The plan's cell counts compare with the synthesized netlists; the placed
 counts add repeaters, the clock trees and hold buffers, and are given apart.
 
-Closed for releases 1.0 and 1.1: the specification (`doc/interface.rst`),
-the plan (`doc/plan.rst`) with its cell table by unit and the port budgets
-from the placed contexts, the review table (`doc/design_review.rst`), the
-reference model, the RTL at full size, the top-level testbench with all
-sixteen items passing, the slice's port testbench, mutants and coverage at
-both levels in CI, the proofs that two surviving control mutants change no
-port (`make formal`, [runs/mutants.rst](runs/mutants.rst)), scan insertion at
-both levels with the scan shift simulation, the four-state start-up check,
-both levels' flows to GDS from a clean clone with SIGNOFF PASS at each level
-and at release, flat timing with the clock targets met at both corners and
-the per-context port budget table, the hand-off views, the integration notes
-and the pin plan, the page rule with its ECO (review rows E1 to E5), and the
-clean `make signoff` of each release with its times by step.
+Closed: the specification (`doc/interface.rst`), with the reset edges, the
+ring's response bound, the `STATUS` lag and the clock ratios as built; the
+plan (`doc/plan.rst`) with its cell table by unit and the port budgets from
+the placed contexts; the review table (`doc/design_review.rst`); the reference
+model; the RTL at full size; the top-level testbench with all sixteen items
+passing, including main resets swept over entry and source writes and the
+port check at every main reset under saturated traffic, and slow-clock
+stretches that catch the held ring data and the ring-reset discard; the
+slice's port testbench; mutants and coverage at both levels in CI; the proofs
+that two surviving control mutants change no port (`make formal`,
+[runs/mutants.rst](runs/mutants.rst)); scan insertion at both levels with the
+scan shift simulation; the four-state start-up check; the hand-off views,
+integration notes and pin plan; releases 1.0 and 1.1 signed off from clean
+clones, with the page ECO (review rows E1 to E5).
 
-Release 2.0, done so far: the base with the page rule in its RTL and the
-frozen testbench and model; the baseline under the corrected limits (S13 and
-T28, with the block's power at 136.3 mW against 232.68), with T28's flat
-timing and hold-buffer classes; the power and hold-buffer breakdown scripts;
-the spine's chains stitched again along the built tree, the hold repair in
-two calls, the power recovery in each cell's own flavour, the leaf clock
-buffers sized to their loads and the write data held still; spare cells at
-both levels with their own check and their hand-off list; the final stage
-at both levels (held-wire rounds, the route of every net as the recorded
-fallback); the goals in both sign-off configurations, the top's hold-buffer
-goal in the cell checks (T28 fails it with 4,495) and the flat slack goals
-in flat timing.
+Open:
 
-Open for release 2.0:
-
-- The final stage's held rounds do not converge: in S21 45 and then 63
-  markers, all between a routed and a held net on the rules that the router
-  does not apply to special wiring (corner spacing on M2, end-of-line rules
-  on M4 and M5), so the stage fell back to the route of every net, which
-  took S21's setup slack from +16.9 ps (the repair's estimate) to -2.9 ps.
-  Guards on the held M4 and M5 line ends lowered round 1's markers from 45 to
-  33 only. The fallback also makes a clean run of both levels longer than a
-  working day.
-- S21's setup slack (-2.9 ps) and goals: slice cell power 94.3% of the
-  baseline (goal 90%), cell area 2,577.2 um2 with spares (goal 2,564.2).
-- The spare flops' clock: on the root net during the tree stage they
-  deepened the top's ungated register tree and drew 1,473 hold buffers at
-  T32's global route. Held off the tree (`79f23c0`), the trial T33 has 774
-  hold cells at global route, but the farthest spare flops hang on leaves up
-  to 456 um away with up to 182 ps of clock slew; this is judged in trials to
-  global route only. The spares take 1.305% of T32's cell area and 1.337% of
-  T33's at global route.
-- T32's final stage and sign-off, spine cell power at 90% of T28's, the top's
-  hold buffers at 2,297 and 3.9%, and flat timing of release 2.0.
-- The port buffer class: its registers stand behind gated subtrees that the
-  tree builder makes deeper than the ungated leaves, and delay cells still
-  fix it (420 hold cells in T32 at global route).
-- The clean `make signoff` of release 2.0 and its release bars;
-  `runs/signoff.csv` is recorded again only for release 2.0.
-
-Open at every release:
-
+- Release 1.2's top: its final stage from the repaired database, `signoff
+  run` at the top with `--record`, flat timing with the per-context budget
+  table, the top's scan shift, cell and spare checks, the layout picture and
+  the hand-off views.
+- The slice's `equiv`: spare flops behind clock gates are undecided; spare
+  flops on ungated leaves only need the slice laid out again.
+- Release 1.2's outlines are 0.432 um narrower than release 1.1's at the
+  slice and 0.864 um at the top.
+- Release 2.0 is deferred. Its goals stay in both sign-off configurations
+  and in the own checks; S26 meets the slice's (cell power 3.378 mW against
+  3.428, cell area 2,554.1 um2 against 2,564.2).
 - The slice's draw at release counts the top-level testbench alone, which
   cannot see the slice outputs that the top leaves open, so it stands at 15
   of 20 in control logic (14 needed). With the slice's port testbench, which
