@@ -449,5 +449,6 @@ by hand to a copy of the RTL:
 The sign-off command's draw on that bench catches 28 of 30 over all modules
 and 18 of 20 in control logic at the top. The survivors are the source row
 enable and the idle SRAM enable over all modules, and survivors 94 and 110 in
-control logic, for the reasons given above. Gate-level runs and coverage with
-these stretches ran in the sign-off runs recorded in the run table.
+control logic, for the reasons given above. Coverage with these stretches
+runs in CI. Gate-level runs of the top with them have not run, because the
+top has no final netlist yet (see the run table).
