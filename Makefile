@@ -67,9 +67,9 @@ $(SLICE_KEYS)/final.key: $(SLICE_KEYS)/route.key FORCE
 	$(call stage_key,$< $(FINAL_SCRIPTS) $(ROOT)/flow/iopmp_slice/eco.tcl,$(SLICE_FINAL_REACH) $(SLICE_FINAL_HELD))
 
 # the final stage repairs the routed level on its extracted wires and routes the nets that the repair changed with
-# every other net held, in up to four rounds; each round after the first routes the nets in markers of the round
-# before and the nets near them, and where markers remain after the fourth, or a round leaves no fewer than the one
-# before, every net is routed again
+# every other net held, in up to four rounds (none on the top, see TOP_FINAL_ROUNDS); each round after the first
+# routes the nets in markers of the round before and the nets near them, and where markers remain after the fourth,
+# or a round leaves no fewer than the one before, every net is routed again
 FINAL_SCRIPTS = $(addprefix $(ROOT)/flow/common/,final_repair.tcl hold_repair.tcl final_route.tcl final_route_check.tcl final_fill.tcl)
 # a later round also routes every net with a wire this many um from a marker on a routed net; at 0.5 um a round on
 # the top routed 959 nets, which the router finished clean and the check then met with 120 markers against 79, and
@@ -80,10 +80,15 @@ TOP_FINAL_REACH = 0
 # untouched wires the router could rework met 11,962 violations in its second pass, so every round holds them
 SLICE_FINAL_HELD = 4
 TOP_FINAL_HELD = 4
+# rounds that route only the changed nets; on the top each pass of a held round spans the whole die with every held
+# wire loaded (22 and 20 minutes for T36's first two passes over 489 nets, 21 GB), and its third pass stopped with
+# DRT-1231 on a flop's pin, so the top routes every net again from the repaired placement, as its route stage does
+SLICE_FINAL_ROUNDS = 1 2 3 4
+TOP_FINAL_ROUNDS =
 define final_stage
 	rm -f $(2)/results/final_* $(2)/results/6_1_fill.odb $(2)/logs/6_final_*.log $(2)/reports/6_final_*.rpt
 	$(1) run RUN_SCRIPT=$(ROOT)/flow/common/final_repair.tcl RUN_LOG_NAME_STEM=6_final_repair
-	for round in 1 2 3 4; do \
+	for round in $(5); do \
 	  test -f $(2)/results/final_routed.odb && break; \
 	  test $$round = 1 || test -f $(2)/results/final_nets_$$round.txt || break; \
 	  $(1) run RUN_SCRIPT=$(ROOT)/flow/common/final_route.tcl RUN_LOG_NAME_STEM=6_final_route_$$round FINAL_ROUND=$$round FINAL_HELD_ROUNDS=$(4) && \
@@ -134,7 +139,7 @@ $(SLICE_KEYS)/route.done: $(SLICE_KEYS)/route.key $(SLICE_KEYS)/grt.done
 	touch $@
 
 $(SLICE_KEYS)/final.done: $(SLICE_KEYS)/final.key $(SLICE_KEYS)/route.done
-	$(call final_stage,$(SLICE),$(SLICE_DIR),$(SLICE_FINAL_REACH),$(SLICE_FINAL_HELD))
+	$(call final_stage,$(SLICE),$(SLICE_DIR),$(SLICE_FINAL_REACH),$(SLICE_FINAL_HELD),$(SLICE_FINAL_ROUNDS))
 	touch $@
 
 # views of the slice, one corner a session
@@ -225,7 +230,7 @@ $(TOP_KEYS)/route.key: $(TOP_KEYS)/grt.key FORCE
 	$(call stage_key,$<)
 
 $(TOP_KEYS)/final.key: $(TOP_KEYS)/route.key FORCE
-	$(call stage_key,$< $(FINAL_SCRIPTS) $(ROOT)/flow/iopmp/eco.tcl,$(TOP_FINAL_REACH) $(TOP_FINAL_HELD))
+	$(call stage_key,$< $(FINAL_SCRIPTS) $(ROOT)/flow/iopmp/eco.tcl,$(TOP_FINAL_REACH) $(TOP_FINAL_HELD) rounds=$(TOP_FINAL_ROUNDS))
 
 $(TOP_KEYS)/cts.done: $(TOP_KEYS)/cts.key $(TOP_KEYS)/detail.done
 	$(TOP) do-4_1_cts do-4_cts
@@ -240,7 +245,7 @@ $(TOP_KEYS)/route.done: $(TOP_KEYS)/route.key $(TOP_KEYS)/grt.done
 	touch $@
 
 $(TOP_KEYS)/final.done: $(TOP_KEYS)/final.key $(TOP_KEYS)/route.done
-	$(call final_stage,$(TOP),$(TOP_DIR),$(TOP_FINAL_REACH),$(TOP_FINAL_HELD))
+	$(call final_stage,$(TOP),$(TOP_DIR),$(TOP_FINAL_REACH),$(TOP_FINAL_HELD),$(TOP_FINAL_ROUNDS))
 	touch $@
 
 synth-top: $(TOP_KEYS)/synth.done
