@@ -793,7 +793,7 @@ hold is not meaningful. Area is standard-cell area without macros.
    * - T36
      - top
      - ``03d7a20``
-     - detailed route clean (72 minutes); final stage repaired 198 cells and was in round 1 (489 nets, 143 violations after the router's second pass) when its processes ended; no GDS or sign-off
+     - detailed route clean (72 minutes); final stage repaired 198 cells, and its round 1 (489 nets, 143 violations after the router's second pass) stopped with DRT-1231 in the third pass; no GDS or sign-off
      - +9.8 (extracted, before the final repair)
      - 
      - +9.1 (FF, extracted)

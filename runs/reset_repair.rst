@@ -132,9 +132,16 @@ and estimated +40.80 ps and +11.17 ps, which left 489 nets to route with
    [INFO DRT-0199]   Number of violations = 6214.
    [INFO DRT-0199]   Number of violations = 143.
 
-The router's third pass of round 1 was the last line written: the run's
-processes had ended by the time the work had to land, without a final
-database. T36 therefore has no GDS, no sign-off run, no flat timing and none
+Each of the router's passes in round 1 spanned the whole die with every held
+wire loaded (22 and 20 minutes, 21 GB), and the third stopped at 60% on a pin
+of a net it was routing:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_pair\[1\].u_broadcast/entry_data\[31\]$_DFF_P_/SE does not have access point
+   Error: final_route.tcl, 147 DRT-1231
+
+The stage's make then stopped without a final database. T36 therefore has no GDS, no sign-off run, no flat timing and none
 of the own checks that read the routed top. Still to run: the final stage
 from the repaired database (``make gds-top``), ``signoff run
 signoff/iopmp.toml -j 8 --record``, ``make scan-top``, ``scripts/cell_checks``,
