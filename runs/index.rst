@@ -779,6 +779,17 @@ hold is not meaningful. Area is standard-cell area without macros.
      - sign-off DRC, LVS and routing clean
      - 2,554.1 (with spares)
      - :doc:`reset_repair`
+   * - S27
+     - slice
+     - ``0ddfdc7`` with spare flops on ungated leaves (trial)
+     - GDS from S26's placement; ``equiv`` proves every register, but two ungated leaves carry all 32 spare flops, and ``clocks`` fails (74.6 ps of slew at a spare's clock pin, port skew 48.1 ps) with ``goals`` (cell power 3.4351 mW); not kept
+     - +18.5
+     - 0
+     - +11.2 (FF)
+     - 0
+     - sign-off DRC, LVS and routing clean
+     - 2,554.8 (with spares)
+     - :doc:`reset_repair`
    * - T35
      - top
      - ``845c7d9``

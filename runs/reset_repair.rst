@@ -1,5 +1,5 @@
-Main reset repair and the spine's grid without M7 (S26, T35, T36)
-==================================================================
+Main reset repair and the spine's grid without M7 (S26, S27, T35, T36)
+=======================================================================
 
 Three faults of release 1.1's top were mended in one layout: a ring write
 that the main side had finished was answered with an error when ``rst_n``
@@ -84,6 +84,33 @@ behind gates and keep their own state while the gate is shut. S25's spare
 flops stood on ungated leaves and were proved. Hanging them on ungated leaves
 only needs the slice laid out again, so the item stands in
 ``signoff/pending``. The figures were recorded with ``--record``.
+
+S27, spare flops on ungated leaves (trial)
+------------------------------------------
+
+S27 tried the fix for S26's ``equiv`` item: from ``0ddfdc7`` with one
+change, in which the spare flops' walk of the clock tree stopped at clock
+gates, it was laid out again from S26's placement with 6 threads and signed
+off. The slice has only two leaves that clock flops without a gate, so every
+spare flop hung on one of them, the farthest 65.7 um from its leaf driver:
+
+.. code-block:: text
+
+   [INFO FLW-1026] 32 spare flops on the nearest of 2 leaves, the farthest 65.7 um from its leaf driver
+   FAIL  equiv        6 of 7 items passed   (the only fail: the pending row iopmp_slice:equiv:registers has nothing under it)
+   fail port_skew/func/SS/clk: 0.048142 ns (at most 0.04685), u_input/out_op[0]$_SDFF_PP0_/CLK at 0.2763, mean 0.2281; 5 of 273 port registers over
+   fail slew/func/TT: 74.593 ps (at most 60), spare_2_8/CLK; 16 of 1035 pins over
+   fail cell_power_mw: 3.4351 (at most 3.428)
+
+Every register was proved, so the undecided points were the gated spare
+flops alone. The long leaf wires broke the clock slew limit at the spare
+flops and made the leaves' own port registers late, and the extra wire cost
+the cell power goal. Setup was +18.5 ps and hold +11.2 ps. S27 was not kept,
+and a top built on it (50 leaves for the top's 64 spare flops) was stopped at
+detailed route. A fix needs the spare flops on the ungated part of the tree
+while it is built, so that the tree builder buffers and balances them, or a
+clock buffer for each cluster, judged at global route for clock slew and
+port skew.
 
 T35, stopped at global route
 ----------------------------
