@@ -248,6 +248,17 @@ $(TOP_KEYS)/final.done: $(TOP_KEYS)/final.key $(TOP_KEYS)/route.done
 	$(call final_stage,$(TOP),$(TOP_DIR),$(TOP_FINAL_REACH),$(TOP_FINAL_HELD),$(TOP_FINAL_ROUNDS))
 	touch $@
 
+# the route of every net leaves slew misses that the repair before it could not see, so the top's routed database
+# gets an ECO on its extracted wires, and only the nets that it changes are routed again
+$(TOP_KEYS)/eco.key: $(TOP_KEYS)/final.key FORCE
+	$(call stage_key,$< $(ROOT)/flow/iopmp/final_eco.tcl)
+
+$(TOP_KEYS)/eco.done: $(TOP_KEYS)/eco.key $(TOP_KEYS)/final.done
+	rm -f $(TOP_DIR)/results/eco_* $(TOP_DIR)/results/6_1_fill.odb
+	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/iopmp/final_eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
 synth-top: $(TOP_KEYS)/synth.done
 	@grep -E "^ +[0-9]+ +[0-9.E+-]* *cells$$|Chip area" $(TOP_DIR)/reports/synth_stat.txt | tail -2
 
@@ -263,7 +274,7 @@ grt-top: $(TOP_KEYS)/grt.done
 route-top: $(TOP_KEYS)/route.done
 	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=5_report REPORT_DB=5_route.odb
 
-gds-top: $(TOP_KEYS)/final.done
+gds-top: $(TOP_KEYS)/eco.done
 
 power-top:
 	$(TOP) run RUN_SCRIPT=$(ROOT)/scripts/stage_power.tcl RUN_LOG_NAME_STEM=power_$(basename $(POWER_DB)) CORNERS=typical \
@@ -288,7 +299,7 @@ scan-slice: $(SLICE_KEYS)/final.done
 	@mkdir -p $(SCAN_WORK)
 	$(call scan_shift,$(SLICE_DIR)/results/6_final.odb $(SLICE_DIR)/results/scan_chains.txt,slice)
 
-scan-top: $(TOP_KEYS)/final.done
+scan-top: $(TOP_KEYS)/eco.done
 	@mkdir -p $(SCAN_WORK)
 	$(call scan_shift,$(TOP_DIR)/results/6_final.odb $(TOP_DIR)/results/scan_chains.txt \
 	  --block $(SLICE_DIR)/results/6_final.odb $(SLICE_DIR)/results/scan_chains.txt,top)
@@ -310,7 +321,7 @@ signoff:
 # layout picture of the routed top for the README
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 PYTHON_EXE ?= python3
-picture: $(TOP_KEYS)/final.done
+picture: $(TOP_KEYS)/eco.done
 	DATABASE=$(TOP_DIR)/results/6_final.odb DEF=$(TOP_DIR)/results/6_picture.def openroad -no_init -exit $(ROOT)/scripts/write_def.tcl
 	DATABASE=$(SLICE_DIR)/results/6_final.odb DEF=$(SLICE_DIR)/results/6_picture.def openroad -no_init -exit $(ROOT)/scripts/write_def.tcl
 	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(TOP_DIR)/results/6_picture.def $(SLICE_DIR)/results/6_picture.def $(ROOT)/runs/iopmp_layout.png \
