@@ -73,6 +73,9 @@ proc distance {inst other} {
 proc clock_buffer {name master x y net pins} {
   global block
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1047 "no buffer $name could be made"
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create $block $name]
@@ -116,7 +119,7 @@ dict for {name flops} $far_spares {
   }
   dict for {cluster members} $clusters {
     lassign [[lindex $members 0] getLocation] x y
-    clock_buffer clock_spare_$cluster BUFx4f_ASAP7_75t_L $x $y $net \
+    clock_buffer clock_spare_${cluster}_$added BUFx4f_ASAP7_75t_L $x $y $net \
       [lmap flop $members {$flop findITerm CLK}]
     incr added
   }
