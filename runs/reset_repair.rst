@@ -168,12 +168,50 @@ of a net it was routing:
    [ERROR DRT-1231] Pin g_pair\[1\].u_broadcast/entry_data\[31\]$_DFF_P_/SE does not have access point
    Error: final_route.tcl, 147 DRT-1231
 
-The stage's make then stopped without a final database. T36 therefore has no GDS, no sign-off run, no flat timing and none
-of the own checks that read the routed top. Still to run: the final stage
-from the repaired database (``make gds-top``), ``signoff run
-signoff/iopmp.toml -j 8 --record``, ``make scan-top``, ``scripts/cell_checks``,
-``scripts/spare_check`` on the top, ``scripts/flat_timing`` with the S26 pair,
-``make picture`` and ``make handoff``. The slice's own checks ran on S26:
-``make scan-slice`` (every chain shifts, the cut chain refused),
-``scripts/spare_check`` with its bad cases refused, ``scripts/xcheck`` with
-its bad copy refused, and ``make formal`` (both proofs pass).
+The stage's make then stopped without a final database.
+
+The top's final stage now routes every net again from the repaired placement
+(``TOP_FINAL_ROUNDS`` empty), as its route stage does. From the same repair
+(198 cells, the same 489 changed nets), the router took 4,101 s with 8
+threads and ended with no violation (8,046, 1,400 and 822 after the first
+three passes). Sign-off of that database, with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL iopmp (not signed off): open: equiv, drc, clocks, electrical, levels, goals
+   error registers: 6 of 4214 registers' next states are undecided: spare_0_8, spare_1_9, spare_29_8, spare_30_8, spare_31_8 and 1 more
+   fail rule/M6.W.2: 714 of 'Max. vertical width of M6 : 640nm' at (141.97, 42.68) in iopmp ... and 711 more
+   fail rule/V7.M7.EN.1: 145 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (195.78, 68.90) ...
+   fail slew/func/TT: 97.126 ps (at most 60), spare_13_8/CLK; 28 of 4261 pins over
+   fail slew/func/SS: 12 pins over; worst wire3459/A 0.4313 ns (at most 0.32), u_merge/g_slice[1].permits[3]$_DFF_P_/D 0.4149 ns
+   fail hold_slack_ns: 0.00289 (at least 0.005)
+
+Every other check passed, the rest of the failures being pending rows with
+nothing under them. Setup was +15.6 ps at SS and hold +2.9 ps at FF (the
+limit is met, release 2.0's goal of +5 ps is not). IR drop was 0.55% on
+``VDD`` and 0.52% on ``VSS`` against the top's 2.0% share, so the grid
+without M7 over the spine holds its drop; the power was 131.8 mW with a cell
+power of 6.538 mW. The own checks on this database passed: ``make scan-top``,
+``scripts/cell_checks`` with its bad case refused (727 hold buffers, 1.58% of
+the top's cell area; flat 2.10%; channels 10.8 um), and
+``scripts/spare_check`` on the top with its bad case refused.
+
+Four faults remain, each with a cause:
+
+- The M5-to-M8 stacks of the new grid were made by pdngen as 20 and 21 rows
+  of cuts under the 1.6 um M8 straps, so their M6 and M7 landings stood
+  1.54 um tall (M6 allows 0.64 um), and the V7 cuts at the ends of the
+  21-row array had no M7 above or below them. The DRC ran on 393 of the die's
+  1,961 windows, so the full count is about five times larger.
+- Spare flops in the spine's strip, which holds no register, took leaves up
+  to 450 um away. The final repair buffered those long clock nets only to the
+  320 ps data limit, so eight spare flops and 20 registers of the merge,
+  which share their leaves, broke the 60 ps clock slew limit at TT.
+- The route of every net put longer wires on 12 pins than the repair had
+  estimated for them, up to 431 ps of slew at SS.
+- Six of the top's 64 spare flops hang behind clock gates, as in the slice.
+
+The slice's own checks ran on S26: ``make scan-slice`` (every chain shifts,
+the cut chain refused), ``scripts/spare_check`` with its bad cases refused,
+``scripts/xcheck`` with its bad copy refused, and ``make formal`` (both
+proofs pass).
