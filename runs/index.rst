@@ -804,13 +804,24 @@ hold is not meaningful. Area is standard-cell area without macros.
    * - T36
      - top
      - ``03d7a20``
-     - detailed route clean (72 minutes); final stage repaired 198 cells, and its round 1 (489 nets, 143 violations after the router's second pass) stopped with DRT-1231 in the third pass; no GDS or sign-off
+     - detailed route clean (72 minutes); final stage repaired 198 cells, and its round 1 (489 nets, 143 violations after the router's second pass) stopped with DRT-1231 in the third pass
      - +9.8 (extracted, before the final repair)
      - 
      - +9.1 (FF, extracted)
      - 0
      - 0 at detailed route
      - 
+     - :doc:`reset_repair`
+   * - T36
+     - top
+     - ``0ddfdc7``
+     - GDS: final stage with the route of every net (4,101 s, no violation); sign-off fails ``drc`` (859 markers at the grid's via stacks in the sampled windows), ``clocks`` (97.1 ps of slew at spare flops' clock pins), ``electrical`` (12 pins over 320 ps), ``equiv`` (6 gated spare flops), ``levels`` and ``goals`` (hold 2.9 ps); IR drop 0.55%
+     - +15.6
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 859 in sign-off's sampled windows
+     - 3,924.4 (727 hold buffers, 1.58%)
      - :doc:`reset_repair`
    * - M1
      - both
