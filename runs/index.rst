@@ -790,6 +790,17 @@ hold is not meaningful. Area is standard-cell area without macros.
      - sign-off DRC, LVS and routing clean
      - 2,554.8 (with spares)
      - :doc:`reset_repair`
+   * - S28
+     - slice
+     - ``9bc35b9`` with spare flops on the root net through the tree stage (trial)
+     - routed from S26's placement; final stage stopped with DRT-1231 in its held round; on the routed database ``clocks`` passes (clock slew 48.0 ps, port skew 43.7 ps) and ``equiv`` proves every register; other checks not run
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`reset_repair`
    * - T35
      - top
      - ``845c7d9``

@@ -1,5 +1,5 @@
-Main reset repair and the spine's grid without M7 (S26, S27, T35, T36)
-=======================================================================
+Main reset repair and the spine's grid without M7 (S26 to S28, T35, T36)
+========================================================================
 
 Three faults of release 1.1's top were mended in one layout: a ring write
 that the main side had finished was answered with an error when ``rst_n``
@@ -111,6 +111,28 @@ detailed route. A fix needs the spare flops on the ungated part of the tree
 while it is built, so that the tree builder buffers and balances them, or a
 clock buffer for each cluster, judged at global route for clock slew and
 port skew.
+
+S28, spare flops on the ungated tree (trial)
+--------------------------------------------
+
+S28 left the slice's spare flops on the root clock net through the tree
+stage, so that the tree builder placed them on the ungated tree with the
+flops that have no gate, and attached them to nothing afterwards. It started
+from S26's placement at ``9bc35b9`` with that one change and 6 threads. Its
+final stage's held round stopped with DRT-1231 after two passes (1,326 and
+40 violations), as T36's first round had, so ``clocks`` and ``equiv`` were run
+alone on the routed database before the final stage:
+
+.. code-block:: text
+
+   PASS  clocks       10 of 10 items passed
+   slew/func/TT pass 47.992 ps (at most 60), spare_2_8/CLK; 0 of 1035 pins over
+   port_skew/func/SS/clk pass 0.043651 ns (at most 0.04685), u_input/out_check$_SDFF_PP0_/CLK at 0.27, mean 0.2263
+   equiv registers pass 1015 of 1015 registers' next states proved equal to the synthesised netlist
+
+This is the fix that the slice's ``equiv`` item needs. The top's spare flops
+need the same, and both levels then need to be laid out again. S28's other
+checks were not run, and its port skew is 3.2 ps inside the limit.
 
 T35, stopped at global route
 ----------------------------
