@@ -22,7 +22,7 @@ four pair taps (red).
 |---|---|---|---|---|
 | 1.0 | `62a823a` | first layout, signed off | slice S10, top T25 ([runs/make_signoff.rst](runs/make_signoff.rst)) | `make signoff` at `62a823a` |
 | 1.1 | `0927e90` | release 1.0 with the 4 KB page rule added by an ECO on the routed top, signed off; what integration holds | S12, T27, T27Q ([runs/page_eco.rst](runs/page_eco.rst)) | `make signoff` at `0927e90` |
-| 1.2 | `03d7a20` | release 1.1's function with the main reset repairs and the spine's grid without M7 straps, laid out again at both levels from main's flow, with spare cells; not finished: the top's final stage and sign-off have not run to the end | S26, T36 ([runs/reset_repair.rst](runs/reset_repair.rst)) | `make signoff` at `03d7a20` |
+| 1.2 | `0ddfdc7` | release 1.1's function with the main reset repairs and the spine's grid without M7 straps, laid out again at both levels from main's flow, with spare cells; at GDS, not signed off | S26, T36 ([runs/reset_repair.rst](runs/reset_repair.rst)) | `make signoff` at `0ddfdc7` |
 | 2.0 | deferred | area and power recovery on a new base | trials and first builds S13 to S25, T28 to T34 ([runs/recovery.rst](runs/recovery.rst)) | |
 
 Release 1.2 mends three faults of release 1.1's top. A ring write that the
@@ -34,8 +34,9 @@ the main reset synchronizer has three stages, and the ports' ready registers
 are cleared from the second. The core grid has no M7 straps over the spine
 and the south block, whose M5 straps reach M8 through via stacks, so M7 there
 is left to the spine's signals. The slice's RTL is unchanged, but both
-levels were laid out again with main's flow, which carries spare cells and
-the final stage with held wires, so release 1.2 is a new layout. Its slice
+levels were laid out again with main's flow, which carries spare cells and a
+final stage after the route (held wires at the slice, the route of every net
+at the top), so release 1.2 is a new layout. Its slice
 is 157.248 um wide against release 1.1's 157.680 (the outline follows the
 synthesized area at 54% starting utilization) and its top 364.176 um wide
 against 365.040, so it is not a drop-in replacement at the outline. The page
@@ -43,20 +44,28 @@ ECO's patches, scripts and sign-off configuration are kept under `eco/`,
 outside the build and CI; they run at `0927e90`, where `make eco-gds` drives
 them.
 
-Release 1.2 is not finished. Its slice, S26, reached GDS and views and passed
-27 of its 28 sign-off checks (setup +14.5 ps at SS, hold +9.5 ps at FF, cell
-power 3.378 mW, IR drop 0.23%), and its figures are recorded in
-`runs/signoff.csv`. `equiv` left 12 of its 32 spare flops undecided: each
-spare flop takes the nearest leaf that clocks a flop, through clock gates as
-well, and these hang behind gates. Its scan shift, spare check, four-state
-start-up check and formal proofs pass. The top, T36, was routed with no
-violation (+9.8 ps setup, +9.1 ps hold on its extracted wires), and its final
-stage repaired 198 cells, but the stage's first held round had not finished
-when its processes ended, so there is no final database, GDS, sign-off run,
-flat timing or layout picture of release 1.2 yet. Every check that needs the
-top's final database stands in `signoff/pending`. The layout's inputs are
-those of `03d7a20`; later commits change documents, records and the
-pending list only.
+Release 1.2 is not signed off. Its slice, S26, reached GDS and views and
+passed 27 of its 28 sign-off checks (setup +14.5 ps at SS, hold +9.5 ps at
+FF, cell power 3.378 mW, IR drop 0.23%), with its figures in
+`runs/signoff.csv`. `equiv` left 12 of its 32 spare flops undecided, because
+each spare flop takes the nearest leaf that clocks a flop, through clock
+gates as well. Its scan shift, spare check, four-state start-up check and
+formal proofs pass. The top, T36, reached GDS at `0ddfdc7`, whose final stage
+routes every net again after its repair (4,101 s, no violation). Its
+sign-off passed every check but six: `drc` (the grid's M5-to-M8 via stacks,
+whose M6 and M7 landings stand 1.54 um tall), `clocks` (97.1 ps of clock
+slew at spare flops in the spine's register-free strip, on leaves up to
+450 um away), `electrical` (12 pins over the 320 ps slew limit), `equiv`
+(six spare flops behind clock gates), `levels` (the slice's `equiv`) and
+`goals` (hold +2.9 ps at FF against release 2.0's +5 ps). Setup was +15.6 ps
+and IR drop 0.55% against the top's 2.0% share. Its scan shift, cell and
+spare checks pass. Each miss stands in `signoff/pending` with its figure and
+cause, and [runs/reset_repair.rst](runs/reset_repair.rst) gives the runs.
+The top's ECO stage (`flow/iopmp/final_eco.tcl`, `flow/iopmp/grid_eco.tcl`)
+is written for the first three and has not finished a run. The trials S27
+and S28 show the fix for the spare flops behind gates: left on the root net
+through the tree stage, the slice's spare flops are proved and its clocks
+pass, which needs both levels laid out again.
 
 Figures in the table are release 1.1's, which integration holds: S10 and T25
 at `62a823a`, which release 1.1's clean rebuild (S12, T27) repeated and its
@@ -108,12 +117,13 @@ clones, with the page ECO (review rows E1 to E5).
 
 Open:
 
-- Release 1.2's top: its final stage from the repaired database, `signoff
-  run` at the top with `--record`, flat timing with the per-context budget
-  table, the top's scan shift, cell and spare checks, the layout picture and
-  the hand-off views.
-- The slice's `equiv`: spare flops behind clock gates are undecided; spare
-  flops on ungated leaves only need the slice laid out again.
+- Release 1.2's top fails `drc`, `clocks`, `electrical`, `equiv`, `levels`
+  and `goals` (`signoff/pending`); the top's ECO stage for the first three
+  has not finished a run, and no flat timing, layout picture or hand-off
+  views of release 1.2 are committed.
+- The spare flops behind clock gates at both levels: S28 shows the fix at
+  the slice, and the top needs its own, since its spare flops on the root
+  net deepened the ungated tree in an earlier trial.
 - Release 1.2's outlines are 0.432 um narrower than release 1.1's at the
   slice and 0.864 um at the top.
 - Release 2.0 is deferred. Its goals stay in both sign-off configurations
