@@ -979,3 +979,20 @@ held (``flow/common/final_repair.tcl``, ``final_route.tcl``,
   and markers, the method that ran
   (``held``, ``full`` or ``none``), ``nets_rerouted`` and the router's total
   time.
+
+The top holds no rounds and routes every net again after its repair. A held
+round there spanned the whole die in every pass, with every held wire loaded
+(about 20 minutes a pass and 21 GB), and stopped with DRT-1231 on a pin of a
+net it was routing. Because the route of every net can lengthen nets that
+the repair had only estimated, the top then takes an ECO on the routed
+database (``flow/iopmp/final_eco.tcl``). Spare flops more than 20 um from
+their leaf driver get a BUFx4f beside their cluster, and a leaf that also
+clocks registers of its own drives those far loads through a BUFx12f beside
+its driver. Slew is repaired on the extracted wires with a 30% margin, the
+changed clock nets excepted, then hold by the two-call repair. Only the nets
+that the ECO changed are routed again, on the router's incremental route,
+and a net whose pin stops the router with DRT-1231 is routed again as well.
+A last step (``flow/iopmp/grid_eco.tcl``) makes the spine's M5-to-M8 via
+stacks again with 7 rows of cuts, so that their M6 and M7 landings stand
+0.52 um tall against M6's 0.64 um maximum width, and each V7 cut has 11 nm
+of M7 above and below it; pdngen's arrays filled the 1.6 um M8 strap.
