@@ -218,7 +218,28 @@ power of 6.538 mW. The own checks on this database passed: ``make scan-top``,
 the top's cell area; flat 2.10%; channels 10.8 um), and
 ``scripts/spare_check`` on the top with its bad case refused.
 
-Four faults remain, each with a cause:
+``scripts/flat_timing`` on T36 with S26 (both levels' sign-off runs, goals
++10 ps and +5 ps) failed with 14 misses, and its bad case was refused:
+
+.. code-block:: text
+
+   clock func SS: clk insertion 720.4 ps, margin -125.4 to 595; spread 241.5 ps, margin -141.5 to 100; across the slices 71.2 ps, margin 28.8 to 100; inside a slice 59.5 ps, margin 20.5 to 80
+   port budgets func SS: latest arrival margin -116.7 ps at u_slice_6/entry_data[37], latest departure margin -67.2 ps at u_slice_7/result_lanes[11]
+   clock func FF: clk insertion 445.6 ps, margin 149.4 to 595; spread 159.8 ps, margin -59.8 to 100; across the slices 41.1 ps, margin 58.9 to 100
+   MISS func SS: worst setup slack 3.4 ps is under the goal of +10.0 ps
+   MISS func SS: clk reaches 34 of 12427 sinks later than 595 ps, latest 720.4 ps at spare_31_9/CLK
+   MISS func FF: worst hold slack 2.9 ps is under the goal of +5.0 ps
+
+The latest clock pin at both corners is a spare flop of the spine
+(``spare_31_9``), and the spine's earliest at SS is a port register at
+499.7 ps. Across the slices the spread is 71.2 ps at SS and inside a slice
+59.5 ps. The spine's latest sink other than the spare flops was not read
+out. The slice budget
+misses are on pair 3's broadcast nets, among them the nets that the route of
+every net left over the slew limit (``g_pair[3].u_broadcast/_210_/Y``
+at 415 ps).
+
+Five faults remain, each with a cause:
 
 - The M5-to-M8 stacks of the new grid were made by pdngen as 20 and 21 rows
   of cuts under the 1.6 um M8 straps, so their M6 and M7 landings stood
@@ -232,6 +253,9 @@ Four faults remain, each with a cause:
 - The route of every net put longer wires on 12 pins than the repair had
   estimated for them, up to 431 ps of slew at SS.
 - Six of the top's 64 spare flops hang behind clock gates, as in the slice.
+- The far spare flops' long clock nets also take them past the 595 ps
+  insertion limit and the 100 ps spread, and the slow broadcast nets of
+  pair 3 break the slice's input budget in its two placed contexts there.
 
 The slice's own checks ran on S26: ``make scan-slice`` (every chain shifts,
 the cut chain refused), ``scripts/spare_check`` with its bad cases refused,
