@@ -59,7 +59,11 @@ slew at spare flops in the spine's register-free strip, on leaves up to
 (six spare flops behind clock gates), `levels` (the slice's `equiv`) and
 `goals` (hold +2.9 ps at FF against release 2.0's +5 ps). Setup was +15.6 ps
 and IR drop 0.55% against the top's 2.0% share. Its scan shift, cell and
-spare checks pass. Each miss stands in `signoff/pending` with its figure and
+spare checks pass (727 hold buffers, 1.58% of the top's cell area). Flat
+timing with S26 fails 14 items: the far spare flops reach 720.4 ps of
+insertion and spread the clock over 241.5 ps, pair 3's slice inputs arrive
+up to 116.7 ps past the slice's budget, and flat setup (+3.4 ps) and hold
+(+2.9 ps) miss release 2.0's goals. Each miss stands in `signoff/pending` with its figure and
 cause, and [runs/reset_repair.rst](runs/reset_repair.rst) gives the runs.
 The top's ECO stage (`flow/iopmp/final_eco.tcl`, `flow/iopmp/grid_eco.tcl`)
 is written for the first three and has not finished a run. The trials S27
