@@ -1,5 +1,5 @@
-Main reset repair and the spine's grid without M7 (S26 to S28, T35, T36)
-========================================================================
+Main reset repair and the spine's grid without M7 (S26 to S28, T35, T36, T36E)
+==============================================================================
 
 Three faults of release 1.1's top were mended in one layout: a ring write
 that the main side had finished was answered with an error when ``rst_n``
@@ -256,6 +256,35 @@ Five faults remain, each with a cause:
 - The far spare flops' long clock nets also take them past the 595 ps
   insertion limit and the 100 ps spread, and the slow broadcast nets of
   pair 3 break the slice's input budget in its two placed contexts there.
+
+T36E, the top's ECO (stopped)
+-----------------------------
+
+The ECO stage (``flow/iopmp/final_eco.tcl``, at ``9ed2873``) ran on T36's
+route of every net with 6 threads. On the extracted wires it found 15 leaves
+with spare flops more than 20 um from their driver and added 32 clock
+buffers, then repaired 153 slew violations (153 buffers in 113 nets, 46
+cells resized) and 207 hold endpoints (207 BUFx2), which left 805 nets to
+route:
+
+.. code-block:: text
+
+   [INFO FLW-1041] 15 leaves with far spare flops, 32 clock buffers added
+   [INFO FLW-1042] the ECO added or changed 438 cells
+   [INFO FLW-1043] 805 nets to route
+   [INFO DRT-0199]   Number of violations = 3803.
+   [INFO DRT-0199]   Number of violations = 1204.
+   [ERROR DRT-1231] Pin u_source_table/g_row\[130\].row\[3\]$_DFF_P_/SE does not have access point
+   [ERROR FLW-1044] ECO route stopped: DRT-1231
+
+Each of the router's passes took about 22 minutes over the whole die, and
+the third stopped on a scan enable pin, as T36's held round had. The
+script's retry did not act, because the caught error holds only its code;
+it now reads the pin from the run's log, which has not run yet. The ECO's
+estimate after legalization was +15.6 ps of setup and +10.1 ps of hold in
+the flow's own timing. The ECO does not address the far spare flops'
+insertion delay, which flat timing found over the limit, and its buffers
+add a stage to those clock paths.
 
 The slice's own checks ran on S26: ``make scan-slice`` (every chain shifts,
 the cut chain refused), ``scripts/spare_check`` with its bad cases refused,
