@@ -834,6 +834,17 @@ hold is not meaningful. Area is standard-cell area without macros.
      - 859 in sign-off's sampled windows
      - 3,924.4 (727 hold buffers, 1.58%)
      - :doc:`reset_repair`
+   * - T36E
+     - top
+     - ``9ed2873``
+     - ECO on T36: 32 clock buffers for far spare flops, 153 slew and 207 hold buffers, 805 nets; router stopped with DRT-1231 in its third pass (3,803 and 1,204 violations before); no database
+     - +15.6 (flow estimate)
+     - 
+     - +10.1 (FF, flow estimate)
+     - 
+     - 
+     - 
+     - :doc:`reset_repair`
    * - M1
      - both
      - ``e4d5e31``
