@@ -2,20 +2,21 @@ name,figure,value
 iopmp,bench_idle_latency_cycles,11
 iopmp,bench_stages,4
 iopmp,bench_throughput_pct,100
-iopmp,cell_area_um2,4305.98
-iopmp,core_area_um2,188901
-iopmp,die_area_um2,190814
+iopmp,cell_area_um2,3924.4
+iopmp,cell_power_mw,6.53791
+iopmp,core_area_um2,188451
+iopmp,die_area_um2,190362
 iopmp,excepted_endpoints,568
 iopmp,exceptions,7
-iopmp,hold_slack_ns,0.010206
+iopmp,hold_slack_ns,0.00289
 iopmp,idle_latency_over_stages,7
 iopmp,max_delays_ns,0.937
 iopmp,period_ns,0.937
-iopmp,power_mw,232.677
-iopmp,setup_slack_ns,0.033763
-iopmp,synth_cells,17435
-iopmp,timed_endpoints,20326
-iopmp,wire_length_um,602954
+iopmp,power_mw,131.802
+iopmp,setup_slack_ns,0.015625
+iopmp,synth_cells,17511
+iopmp,timed_endpoints,20460
+iopmp,wire_length_um,615162
 iopmp_eco,bench_idle_latency_cycles,11
 iopmp_eco,bench_stages,4
 iopmp_eco,bench_throughput_pct,100

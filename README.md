@@ -10,7 +10,7 @@ logic is the spine, and eight mirrored instances of the hardened slice
 
 ![Routed top: eight slices with their cells (blue) and SRAMs (amber), the spine's and south block's cells (green) and the clock trunk (red)](runs/iopmp_layout.png)
 
-The picture is release 1.0's routed top, run T25 in [runs](runs/index.rst), drawn by
+The picture is release 1.2's routed top, run T36 in [runs](runs/index.rst), drawn by
 `make picture`'s script from the final databases of both levels: slices with
 their cells (blue) and four SRAMs each (amber), the spine's repeaters and the
 south block's cells (green), and the clock trunk up the spine's axis with its
@@ -65,8 +65,9 @@ insertion and spread the clock over 241.5 ps, pair 3's slice inputs arrive
 up to 116.7 ps past the slice's budget, and flat setup (+3.4 ps) and hold
 (+2.9 ps) miss release 2.0's goals. Each miss stands in `signoff/pending` with its figure and
 cause, and [runs/reset_repair.rst](runs/reset_repair.rst) gives the runs.
-The top's ECO stage (`flow/iopmp/final_eco.tcl`, `flow/iopmp/grid_eco.tcl`)
-is written for the first three and has not finished a run. The trials S27
+The top's ECO stage (`flow/iopmp/final_eco.tcl`) for the spare clocks and
+the slew misses stopped in its one run (T36E) with DRT-1231 in the router's
+third pass, and no database came of it. The trials S27
 and S28 show the fix for the spare flops behind gates: left on the root net
 through the tree stage, the slice's spare flops are proved and its clocks
 pass, which needs both levels laid out again.
@@ -122,9 +123,9 @@ clones, with the page ECO (review rows E1 to E5).
 Open:
 
 - Release 1.2's top fails `drc`, `clocks`, `electrical`, `equiv`, `levels`
-  and `goals` (`signoff/pending`); the top's ECO stage for the first three
-  has not finished a run, and no flat timing, layout picture or hand-off
-  views of release 1.2 are committed.
+  and `goals`, and flat timing fails 14 items (`signoff/pending`); the
+  top's ECO stage for the spare clocks and slew stopped with DRT-1231, and
+  no hand-off views of release 1.2 are made.
 - The spare flops behind clock gates at both levels: S28 shows the fix at
   the slice, and the top needs its own, since its spare flops on the root
   net deepened the ungated tree in an earlier trial.
