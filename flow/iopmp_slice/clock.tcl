@@ -1,6 +1,3 @@
-source $::env(FLOW_COMMON)/spare_clock.tcl
-spare_clock_attach
-
 source $::env(FLOW_COMMON)/clock_sizing.tcl
 size_clock_buffers 1
 

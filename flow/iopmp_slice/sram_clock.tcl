@@ -11,5 +11,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 970 "[llength $::sram_clock_pins] SRAM clock pins held out of the tree"
 
-source $::env(FLOW_COMMON)/spare_clock.tcl
-spare_clock_release
+
+# the spare flops stay on the clock net, so that the tree builder puts them on the ungated tree with the flops; hung
+# on the nearest leaf after the tree, 12 of them sat behind clock gates, where equivalence could not decide them
