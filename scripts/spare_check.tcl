@@ -171,6 +171,28 @@ if {[info exists ::env(SPARE_CASE)]} {
       puts [format "bad case: cluster %d removed, which leaves a cell %.1f um from the nearest other cluster" $cluster \
         [expr {[dict get $loss $cluster] / $dbu}]]
     }
+    strip {
+      # a flop on an empty flop site of the first cluster in the strip beside the slices, ahead of its low tie
+      set target ""
+      foreach spare [$block getInsts] {
+        if {[regexp {^spare_(\d+)_10$} [$spare getName] -> cluster] && [$block findInst spare_${cluster}_8] eq "NULL"} {
+          set target $cluster
+          break
+        }
+      }
+      if {$target eq ""} {
+        puts "no case: the level has no spare cluster without flops"
+        exit 2
+      }
+      set tie [$block findInst spare_${target}_10]
+      set master [$inst getMaster]
+      lassign [$tie getLocation] x y
+      set flop [odb::dbInst_create $block $master spare_${target}_8]
+      $flop setOrient [$tie getOrient]
+      $flop setLocation [expr {$x - 2 * [$master getWidth]}] $y
+      $flop setPlacementStatus FIRM
+      puts "bad case: spare_${target}_8 put in the strip beside the slices"
+    }
     moved {
       set site [[[lindex [$block getRows] 0] getSite] getWidth]
       lassign [$inst getLocation] x y
@@ -210,13 +232,36 @@ if {![dict size $clusters] || ![dict size $flop_count]} {
 set flop_master [lindex [lsort -stride 2 -index 1 -integer -decreasing $flop_count] 0]
 regexp {_(ASAP7_75t_\w+)$} $flop_master -> flavour
 
-# names and cells: clusters numbered from 0 without a gap, each with every cell of the list
+# the lowest slice edge at the top, above which the strip beside the slices holds no register and no spare flop
+set south_edge ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "iopmp_slice"} {
+    set y [[$inst getBBox] yMin]
+    if {$south_edge eq "" || $y < $south_edge} {
+      set south_edge $y
+    }
+  }
+}
+
+# names and cells: clusters numbered from 0 without a gap, each with every cell of the list, less the flops in the strip
 set numbers [lsort -integer [dict keys $clusters]]
 if {[lindex $numbers end] != [llength $numbers] - 1} {
   fail names "[llength $numbers] clusters numbered up to [lindex $numbers end], so some are missing"
 }
+set strip_clusters 0
 dict for {cluster cells} $clusters {
+  set strip 0
+  if {$south_edge ne ""} {
+    set strip [expr {[tcl::mathfunc::max {*}[lmap inst [dict values $cells] {[$inst getBBox] yMax}]] > $south_edge}]
+    incr strip_clusters $strip
+  }
   for {set number 0} {$number < [llength $cluster_cells]} {incr number} {
+    if {$strip && $number in $flops} {
+      if {[dict exists $cells $number]} {
+        fail names "spare_${cluster}_$number is a flop in the strip beside the slices, which holds no register"
+      }
+      continue
+    }
     if {![dict exists $cells $number]} {
       fail names "spare_${cluster}_$number is missing"
       continue
@@ -239,6 +284,7 @@ foreach iterm [$root getITerms] {
   }
 }
 report spare_tree_built $tree_built
+report spare_strip_clusters $strip_clusters
 
 # inputs: tied by the cluster's own tie cells, but the flops' clock from clk, scan enable from scan_en and scan input
 # from a chain

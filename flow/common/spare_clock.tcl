@@ -1,7 +1,7 @@
-# the spare flops wait off the clock while the tree is built and then take the leaf nearest them; on the root net
-# during the tree stage, the top's 64 spread over the die took the ungated register tree from 391 sinks at a depth
-# of 2 to 3 to 455 at 6 to 7, with 287 um of wire a sink against 72, and put 1,473 hold buffers on paths into its
-# registers at global route
+# at the top the spare flops wait off the clock while the tree is built and then take the leaf nearest them; on the
+# root net during the tree stage, the top's 64 spread over the die took the ungated register tree from 391 sinks at a
+# depth of 2 to 3 to 455 at 6 to 7, with 287 um of wire a sink against 72, and put 1,473 hold buffers on paths into
+# its registers at global route
 
 proc spare_clock_flops {} {
   lmap inst [[ord::get_db_block] getInsts] {
@@ -22,9 +22,10 @@ proc spare_clock_release {} {
   utl::info FLW 1024 "[llength $flops] spare flops held out of the tree"
 }
 
-# after the tree: the leaves are the nets below the root clock pin, through buffers and clock gates, that
-# clock a flop; each spare flop takes the leaf whose driver is nearest; S25 counted the clock gates as registers, and
-# a spare flop on a net of gate inputs, clocked 100 ps before the flops' mean, failed sign-off's port skew
+# after the tree: the leaves are the nets below the root clock pin, through buffers alone, that clock a flop; each
+# spare flop takes the leaf whose driver is nearest; S25 counted the clock gates as registers, and a spare flop on a
+# net of gate inputs, clocked 100 ps before the flops' mean, failed sign-off's port skew; behind a clock gate a spare
+# flop keeps its own state while the gate is shut, which equivalence cannot decide (T36, six flops)
 proc spare_clock_attach {} {
   set block [ord::get_db_block]
   set root [[$block findBTerm clk] getNet]
@@ -47,12 +48,7 @@ proc spare_clock_attach {} {
       if {[$master isBlock]} {
         continue
       }
-      if {[string match ICG* [$master getName]]} {
-        set output [[$inst findITerm GCLK] getNet]
-        if {$pin eq "CLK" && $output ne "NULL"} {
-          lappend waiting $output
-        }
-      } elseif {[$master isSequential]} {
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
         if {$pin eq "CLK" && $net ne $root} {
           set driver [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
           if {[llength $driver] == 1} {

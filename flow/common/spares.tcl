@@ -360,6 +360,7 @@ set scan_flops [lmap inst [$block getInsts] {expr {[string match SDF* [[$inst ge
 set clock [[$block findBTerm clk] getNet]
 set search [expr {6 * $dbu}]
 set cluster 0
+set spare_area 0.0
 set cluster_centers {}
 set held {}
 set held_nets {}
@@ -393,17 +394,26 @@ foreach place [lsort -real -index 1 [lsort -real -index 0 $places]] {
   block_rows $slot_x $slot_y [expr {$slot_x + $cluster_width}] [expr {$slot_y + 2 * $row_height}]
   lappend cluster_centers [list [expr {$slot_x + $cluster_width / 2}] [expr {$slot_y + $row_height}]]
 
+  # the top's strip beside the slices holds no register, and a spare flop there took a leaf up to 450 um away and
+  # was clocked 125 ps past the insertion limit (T36), so a cluster there keeps its flops' sites empty
+  set strip [expr {[llength $slices] && $slot_y + 2 * $row_height > $south_edge}]
+
   # cells abutted along each row, in the row's own orientation
   set cells {}
   foreach row $cluster_rows y [list $slot_y [expr {$slot_y + $row_height}]] {
     set x $slot_x
     foreach n $row {
       set master [lindex $masters $n]
+      if {$strip && $n in {8 9}} {
+        incr x [$master getWidth]
+        continue
+      }
       set inst [odb::dbInst_create $block $master spare_${cluster}_$n]
       $inst setOrient [row_orient $y $x]
       $inst setLocation $x $y
       $inst setPlacementStatus FIRM
       dict set cells $n $inst
+      set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
       incr x [$master getWidth]
     }
   }
@@ -423,22 +433,24 @@ foreach place [lsort -real -index 1 [lsort -real -index 0 $places]] {
   }
 
   # the spare flops go on the root clock net ahead of the tree, and on the scan enable of the nearest flop
-  lassign [[dict get $cells 8] getLocation] x y
-  set nearest ""
-  foreach flop $scan_flops {
-    lassign [$flop getLocation] flop_x flop_y
-    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $flop]
+  if {!$strip} {
+    lassign [[dict get $cells 8] getLocation] x y
+    set nearest ""
+    foreach flop $scan_flops {
+      lassign [$flop getLocation] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $flop]
+      }
     }
-  }
-  set scan_enable [[[lindex $nearest 1] findITerm SE] getNet]
-  foreach n {8 9} {
-    set flop [dict get $cells $n]
-    [$flop findITerm CLK] connect $clock
-    [$flop findITerm SE] connect $scan_enable
-    [$flop findITerm D] connect $low
-    [$flop findITerm QN] connect [odb::dbNet_create $block spare_${cluster}_${n}_scan]
+    set scan_enable [[[lindex $nearest 1] findITerm SE] getNet]
+    foreach n {8 9} {
+      set flop [dict get $cells $n]
+      [$flop findITerm CLK] connect $clock
+      [$flop findITerm SE] connect $scan_enable
+      [$flop findITerm D] connect $low
+      [$flop findITerm QN] connect [odb::dbNet_create $block spare_${cluster}_${n}_scan]
+    }
   }
   dict for {n inst} $cells {
     if {$n ni {8 9}} {
@@ -460,9 +472,9 @@ foreach net $held_nets {
 }
 
 set farthest [tcl::mathfunc::max {*}[lmap nearest [nearest_places $cluster_centers] {lindex $nearest 1}]]
-set spare_area [expr {$cluster * $cluster_area}]
-utl::info FLW 997 [format "%d spare clusters (%d for reach, %d for area) of %d cells, %.1f um2, %.2f%% of %.1f um2 of cells" \
-  $cluster $reach_clusters [expr {$cluster - $reach_clusters}] [llength $cluster_cells] $spare_area \
+set spare_cells [llength [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] ? $inst : [continue]}}]]
+utl::info FLW 997 [format "%d spare clusters (%d for reach, %d for area) with %d cells, %.1f um2, %.2f%% of %.1f um2 of cells" \
+  $cluster $reach_clusters [expr {$cluster - $reach_clusters}] $spare_cells $spare_area \
   [expr {100 * $spare_area / ($cell_area + $spare_area)}] [expr {$cell_area + $spare_area}]]
 utl::info FLW 998 [format "%d sampled row points, every one within %.1f um of a cluster" $point_count [expr {$farthest / $dbu}]]
 if {$farthest > $reach} {
