@@ -256,14 +256,6 @@ $(TOP_KEYS)/eco.key: $(TOP_KEYS)/final.key FORCE
 $(TOP_KEYS)/eco.done: $(TOP_KEYS)/eco.key $(TOP_KEYS)/final.done
 	rm -f $(TOP_DIR)/results/eco_* $(TOP_DIR)/results/6_1_fill.odb
 	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/iopmp/final_eco.tcl RUN_LOG_NAME_STEM=6_eco
-	touch $@
-
-# the spine's via stacks from M5 to M8 are made again on the filled database, and the final views follow
-$(TOP_KEYS)/grid.key: $(TOP_KEYS)/eco.key FORCE
-	$(call stage_key,$< $(ROOT)/flow/iopmp/grid_eco.tcl)
-
-$(TOP_KEYS)/grid.done: $(TOP_KEYS)/grid.key $(TOP_KEYS)/eco.done
-	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/iopmp/grid_eco.tcl RUN_LOG_NAME_STEM=6_grid
 	$(TOP) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
@@ -282,7 +274,7 @@ grt-top: $(TOP_KEYS)/grt.done
 route-top: $(TOP_KEYS)/route.done
 	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=5_report REPORT_DB=5_route.odb
 
-gds-top: $(TOP_KEYS)/grid.done
+gds-top: $(TOP_KEYS)/eco.done
 
 power-top:
 	$(TOP) run RUN_SCRIPT=$(ROOT)/scripts/stage_power.tcl RUN_LOG_NAME_STEM=power_$(basename $(POWER_DB)) CORNERS=typical \
@@ -307,7 +299,7 @@ scan-slice: $(SLICE_KEYS)/final.done
 	@mkdir -p $(SCAN_WORK)
 	$(call scan_shift,$(SLICE_DIR)/results/6_final.odb $(SLICE_DIR)/results/scan_chains.txt,slice)
 
-scan-top: $(TOP_KEYS)/grid.done
+scan-top: $(TOP_KEYS)/eco.done
 	@mkdir -p $(SCAN_WORK)
 	$(call scan_shift,$(TOP_DIR)/results/6_final.odb $(TOP_DIR)/results/scan_chains.txt \
 	  --block $(SLICE_DIR)/results/6_final.odb $(SLICE_DIR)/results/scan_chains.txt,top)
@@ -329,7 +321,7 @@ signoff:
 # layout picture of the routed top for the README
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 PYTHON_EXE ?= python3
-picture: $(TOP_KEYS)/grid.done
+picture: $(TOP_KEYS)/eco.done
 	DATABASE=$(TOP_DIR)/results/6_final.odb DEF=$(TOP_DIR)/results/6_picture.def openroad -no_init -exit $(ROOT)/scripts/write_def.tcl
 	DATABASE=$(SLICE_DIR)/results/6_final.odb DEF=$(SLICE_DIR)/results/6_picture.def openroad -no_init -exit $(ROOT)/scripts/write_def.tcl
 	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(TOP_DIR)/results/6_picture.def $(SLICE_DIR)/results/6_picture.def $(ROOT)/runs/iopmp_layout.png \

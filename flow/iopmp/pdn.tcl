@@ -20,8 +20,10 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# the stock via arrays on V6 and between M8 and M9 break the deck's cut spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# the stock via arrays on V6 and between M8 and M9 break the deck's cut spacing; under a 1.6 um M8 strap a stack
+# took 20 and 21 rows of cuts, whose M6 and M7 landings stood 1.54 um tall against M6's 0.64 um maximum width, and
+# 7 rows keep them near 0.52 um
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # M7 straps over each slice reach its M6 supply pins
