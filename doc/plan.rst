@@ -793,7 +793,9 @@ the slices at 10.8 um to reach their M6 pins, and none over the spine and the
 south block, whose M7 tracks carry the long hauls and the clock trunk. There
 the M5 straps reach M8 through via stacks where they cross it. M6 and M8 both
 run east to west, so each M8 strap lies in a gap between M6 strap pairs, and
-a stack's M6 landing touches no M6 strap of the other net. M8 straps of 1.6 um
+a stack's M6 landing touches no M6 strap of the other net. A stack has at
+most 7 rows of cuts, so that its M6 and M7 landings stand about 0.52 um tall
+against M6's 0.64 um maximum width. M8 straps of 1.6 um
 alternate between ``VDD`` and ``VSS`` every 5.4 um, one in each such gap, and
 M9 straps of 1.6 um stand at a 21.6 um pitch. The block is fed from the chip's
 bumps over it, through the M9 straps.
@@ -921,15 +923,20 @@ Clusters are chosen by a greedy cover of sample points spaced 3.24 um along
 every twelfth row wherever cells stand within about 16 um, so that every
 cell has a cluster within 30 um (27 um in the choice, for the snap to sites).
 At the top the spares stand in the spine and the south block, since the
-slices fill both columns. More clusters are added where the logic is
+slices fill both columns. The strip of the spine beside the slices holds no
+register, so its clusters leave their two flop sites empty. More clusters are added where the logic is
 densest, at least 15 um from any other, until the spares reach 1% of the cell
 area.
 
 Every gate input is tied by a tie cell of its own cluster and every gate
-output is open. The spare flops are held off the clock while the tree is
-built and then take the register leaf, below the clock pin through buffers
-alone, whose driver is nearest (``flow/common/spare_clock.tcl``), so that
-they do not stretch the ungated register tree. Their scan enable comes from
+output is open. In the slice the spare flops stay on the clock net through
+the tree stage, so that the tree builder puts them on the ungated tree with
+the flops. At the top they are held off the clock while the tree is built,
+so that they do not stretch the ungated register tree, and then take the
+register leaf, below the clock pin through buffers alone, whose driver is
+nearest (``flow/common/spare_clock.tcl``). A spare flop behind a clock gate
+would keep its own state while the gate is shut, which equivalence cannot
+decide. Their scan enable comes from
 ``scan_en``, and they are stitched into the level's chains, so that the shift
 test reaches them. The hand-off lists
 each spare with its cell and place (``*_spares.csv``).
@@ -937,9 +944,10 @@ each spare with its cell and place (``*_spares.csv``).
 ``scripts/spare_check`` reads a level's database and checks names and
 masters, tied inputs, open outputs, FIRM places on sites without overlap,
 cluster size, a cluster within 30 um of every cell, and the spares' share of
-the cell area between 0.7% and 1.4%. Its ``--bad`` run makes four copies
-(an input untied, an output connected, a cluster removed, a cell moved
-away), each of which must fail its rule.
+the cell area between 0.7% and 1.4%, and no spare flop in the strip beside
+the slices. Its ``--bad`` run makes five copies (an input untied, an output
+connected, a cluster removed, a cell moved away, and at the top a flop put
+in the strip), each of which must fail its rule.
 
 Final stage
 -----------
@@ -985,14 +993,8 @@ round there spanned the whole die in every pass, with every held wire loaded
 (about 20 minutes a pass and 21 GB), and stopped with DRT-1231 on a pin of a
 net it was routing. Because the route of every net can lengthen nets that
 the repair had only estimated, the top then takes an ECO on the routed
-database (``flow/iopmp/final_eco.tcl``). Spare flops more than 20 um from
-their leaf driver get a BUFx4f beside their cluster, and a leaf that also
-clocks registers of its own drives those far loads through a BUFx12f beside
-its driver. Slew is repaired on the extracted wires with a 30% margin, the
-changed clock nets excepted, then hold by the two-call repair. Only the nets
-that the ECO changed are routed again, on the router's incremental route,
-and a net whose pin stops the router with DRT-1231 is routed again as well.
-A last step (``flow/iopmp/grid_eco.tcl``) makes the spine's M5-to-M8 via
-stacks again with 7 rows of cuts, so that their M6 and M7 landings stand
-0.52 um tall against M6's 0.64 um maximum width, and each V7 cut has 11 nm
-of M7 above and below it; pdngen's arrays filled the 1.6 um M8 strap.
+database (``flow/iopmp/final_eco.tcl``). Slew and capacitance are repaired
+on the extracted wires with a 30% slew margin, and only the nets that the
+ECO changed are routed again, on the router's incremental route. A net whose
+pin stops the router with DRT-1231 is routed again as well. Where the repair
+changes no cell, the routed database is filled unchanged.
