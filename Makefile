@@ -69,7 +69,8 @@ $(SLICE_KEYS)/final.key: $(SLICE_KEYS)/route.key FORCE
 # the final stage repairs the routed level on its extracted wires and routes the nets that the repair changed with
 # every other net held, in up to four rounds (none on the top, see TOP_FINAL_ROUNDS); each round after the first
 # routes the nets in markers of the round before and the nets near them, and where markers remain after the fourth,
-# or a round leaves no fewer than the one before, every net is routed again
+# or a round leaves no fewer than the one before, every net is routed again; so it is where the router stops a held
+# round, as it did with DRT-1231 on a flop's pin in S28's and S29's first rounds
 FINAL_SCRIPTS = $(addprefix $(ROOT)/flow/common/,final_repair.tcl hold_repair.tcl final_route.tcl final_route_check.tcl final_fill.tcl)
 # a later round also routes every net with a wire this many um from a marker on a routed net; at 0.5 um a round on
 # the top routed 959 nets, which the router finished clean and the check then met with 120 markers against 79, and
@@ -91,7 +92,9 @@ define final_stage
 	for round in $(5); do \
 	  test -f $(2)/results/final_routed.odb && break; \
 	  test $$round = 1 || test -f $(2)/results/final_nets_$$round.txt || break; \
-	  $(1) run RUN_SCRIPT=$(ROOT)/flow/common/final_route.tcl RUN_LOG_NAME_STEM=6_final_route_$$round FINAL_ROUND=$$round FINAL_HELD_ROUNDS=$(4) && \
+	  if ! $(1) run RUN_SCRIPT=$(ROOT)/flow/common/final_route.tcl RUN_LOG_NAME_STEM=6_final_route_$$round FINAL_ROUND=$$round FINAL_HELD_ROUNDS=$(4); then \
+	    echo "final stage: round $$round stopped, so every net is routed again"; break; \
+	  fi; \
 	  $(1) run RUN_SCRIPT=$(ROOT)/flow/common/final_route_check.tcl RUN_LOG_NAME_STEM=6_final_check_$$round FINAL_ROUND=$$round FINAL_REACH=$(3) || \
 	  exit 1; \
 	done
