@@ -45,11 +45,12 @@ if [ $status -ne 0 ]; then
   exit 1
 fi
 
-# the slice's sign-off runs beside the top's layout, and the top's levels check reads it afterwards
-echo "== signoff-iopmp_slice: signoff run signoff/iopmp_slice.toml -j 6 ${record[*]}"
-signoff run signoff/iopmp_slice.toml -j 6 "${record[@]}" > "$logs/signoff-iopmp_slice.log" 2>&1 &
+# the slice's sign-off runs beside the top's layout, and the top's levels check reads it afterwards; the top's
+# router takes 12 threads, since its two routes of every net are most of the run
+echo "== signoff-iopmp_slice: signoff run signoff/iopmp_slice.toml -j 3 ${record[*]}"
+signoff run signoff/iopmp_slice.toml -j 3 "${record[@]}" > "$logs/signoff-iopmp_slice.log" 2>&1 &
 slice_signoff=$!
-step top make views-slice gds-top NUM_CORES=8
+step top make views-slice gds-top NUM_CORES=12
 wait $slice_signoff
 grep -h "^SIGNOFF" "$logs/signoff-iopmp_slice.log"
 grep -q "^SIGNOFF PASS" "$logs/signoff-iopmp_slice.log" || status=1
