@@ -105,8 +105,8 @@ define final_stage
 endef
 
 # views come from the routed slice once it exists, else from the placed one
-SLICE_VIEW_STAGE = $(if $(wildcard $(SLICE_DIR)/results/6_final.odb),final,detail)
-SLICE_VIEW_DB = $(if $(filter final,$(SLICE_VIEW_STAGE)),6_final.odb,3_place.odb)
+SLICE_VIEW_STAGE = $(if $(wildcard $(SLICE_DIR)/results/6_final.odb),eco,detail)
+SLICE_VIEW_DB = $(if $(filter eco,$(SLICE_VIEW_STAGE)),6_final.odb,3_place.odb)
 
 $(SLICE_KEYS)/views.key: $(SLICE_KEYS)/$(SLICE_VIEW_STAGE).key FORCE
 	$(call stage_key,$< $(ROOT)/flow/common/views.tcl,$(SLICE_VIEW_DB))
@@ -143,6 +143,17 @@ $(SLICE_KEYS)/route.done: $(SLICE_KEYS)/route.key $(SLICE_KEYS)/grt.done
 
 $(SLICE_KEYS)/final.done: $(SLICE_KEYS)/final.key $(SLICE_KEYS)/route.done
 	$(call final_stage,$(SLICE),$(SLICE_DIR),$(SLICE_FINAL_REACH),$(SLICE_FINAL_HELD),$(SLICE_FINAL_ROUNDS))
+	touch $@
+
+# the ECO on the routed database after the route of every net, at both levels; only the nets that it changes are
+# routed again
+$(SLICE_KEYS)/eco.key: $(SLICE_KEYS)/final.key FORCE
+	$(call stage_key,$< $(ROOT)/flow/common/final_eco.tcl)
+
+$(SLICE_KEYS)/eco.done: $(SLICE_KEYS)/eco.key $(SLICE_KEYS)/final.done
+	rm -f $(SLICE_DIR)/results/eco_* $(SLICE_DIR)/results/6_1_fill.odb
+	$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/common/final_eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(SLICE) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
 # views of the slice, one corner a session
@@ -183,7 +194,7 @@ grt-slice: $(SLICE_KEYS)/grt.done
 route-slice: $(SLICE_KEYS)/route.done
 	$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=5_report REPORT_DB=5_route.odb
 
-gds-slice: $(SLICE_KEYS)/final.done
+gds-slice: $(SLICE_KEYS)/eco.done
 
 # power at TT of one stage's database on the workload activity of a sign-off run, to judge a change before routing
 POWER_DB ?= 5_1_grt.odb
@@ -254,11 +265,11 @@ $(TOP_KEYS)/final.done: $(TOP_KEYS)/final.key $(TOP_KEYS)/route.done
 # the route of every net leaves slew misses that the repair before it could not see, so the top's routed database
 # gets an ECO on its extracted wires, and only the nets that it changes are routed again
 $(TOP_KEYS)/eco.key: $(TOP_KEYS)/final.key FORCE
-	$(call stage_key,$< $(ROOT)/flow/iopmp/final_eco.tcl)
+	$(call stage_key,$< $(ROOT)/flow/common/final_eco.tcl)
 
 $(TOP_KEYS)/eco.done: $(TOP_KEYS)/eco.key $(TOP_KEYS)/final.done
 	rm -f $(TOP_DIR)/results/eco_* $(TOP_DIR)/results/6_1_fill.odb
-	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/iopmp/final_eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/common/final_eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(TOP) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
@@ -298,7 +309,7 @@ scan-place: $(SLICE_KEYS)/detail.done
 	@mkdir -p $(SCAN_WORK)
 	$(call scan_shift,$(SLICE_DIR)/results/3_place.odb $(SLICE_DIR)/results/scan_chains.txt,slice-place)
 
-scan-slice: $(SLICE_KEYS)/final.done
+scan-slice: $(SLICE_KEYS)/eco.done
 	@mkdir -p $(SCAN_WORK)
 	$(call scan_shift,$(SLICE_DIR)/results/6_final.odb $(SLICE_DIR)/results/scan_chains.txt,slice)
 

@@ -62,9 +62,11 @@ foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [cell_place $inst]
 }
 
-# the slew misses that the route of every net leaves on its extracted wires (T36: 12 pins, up to 431 ps at SS)
+# the slew and setup misses that the route of every net leaves on its extracted wires (T36: 12 pins, up to 431 ps
+# of slew at SS; S29: one endpoint 1.2 ps short at SS in sign-off, where the final stage's estimate had +15.0 ps)
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin 5 -skip_pin_swap -verbose
 
 # legalization moves only the cells that the repair added or resized
 set changed {}
