@@ -1,5 +1,5 @@
-Main reset repair and the spine's grid without M7 (S26 to S28, T35, T36, T36E)
-==============================================================================
+Main reset repair and the spine's grid without M7 (S26 to S29, T35 to T38)
+=========================================================================
 
 Three faults of release 1.1's top were mended in one layout: a ring write
 that the main side had finished was answered with an error when ``rst_n``
@@ -290,3 +290,77 @@ The slice's own checks ran on S26: ``make scan-slice`` (every chain shifts,
 the cut chain refused), ``scripts/spare_check`` with its bad cases refused,
 ``scripts/xcheck`` with its bad copy refused, and ``make formal`` (both
 proofs pass).
+
+S29, the slice with its spare flops on the ungated tree
+-------------------------------------------------------
+
+S29 is the slice from a clean build folder at ``5ef3d2a`` with S28's fix in
+the flow: the spare flops stay on the clock net through the tree stage. The
+final stage repaired 49 cells (181 nets). Its held round stopped with
+DRT-1231 after two passes (1,326 and 40 violations), as S28's had:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_stage\[2\].u_stage/u_slot/out_entry\[32\]$_DFF_P_/D does not have access point
+   final stage: round 1 stopped, so every net is routed again
+   [INFO FLW-1017] round all: 24373 nets routed in 2421 s, 0 held nets changed by the router
+
+The first run of the stage ended there, because a stopped round ended the
+stage's make. A stopped held round now falls back to the route of every
+net, as a round that leaves markers does, and the second run took that
+path. The final stage's estimate after its repair was +15.0 ps of setup at
+SS. Sign-off of this database was stopped after 22 of its
+checks by a command that ended the top's run beside it, so ``drc``,
+``gatesim``, ``mutants``, ``goals`` and the rest were not run. Of those that
+ran, only two failed:
+
+.. code-block:: text
+
+   fail pending/registers: nothing fails under the pending row iopmp_slice:equiv:registers: remove the row
+   fail setup/func/SS: -0.001202 ns (at least 0), g_stage[2].u_stage/u_slot/out_last[15]$_DFF_P_/QN to g_stage[2].u_stage/lanes[10]$_DFF_P_/D; 1 of 3110 endpoints miss, by 0.001202 ns in all
+
+Every register was proved equal, so the spare flops' fix holds in a full
+layout. ``clocks`` (10 of 10), ``electrical``, ``ir`` and ``power`` passed.
+Hold was +10.5 ps at FF. The flow's own extraction of the same wires read the
+setup path at -1.20 ps as well, so the route of every net, not the
+extraction, lost the final stage's 15 ps. The ECO stage, which only the top
+had, now runs at both levels and repairs setup to a 5 ps margin on the
+extracted wires as well as slew and capacitance.
+
+T37, the top on the placed slice's views (trial)
+------------------------------------------------
+
+T37 ran the top to its tree stage in a separate build folder, on views of
+the slice written from its placed database, with 4 threads, to check the
+grid and the spare cells before S29 was routed. It stopped in the tree
+stage, as it must, because a placed slice has no insertion delay file. With
+``-max_rows 7`` on the M5-to-M8 connection, pdngen made every stack with 7
+rows, and the landings, read from the floorplan's database, are within M6's
+maximum width, and each V7 cut has 11 nm of M7 above and below it from the
+V6-to-V7 via's landing:
+
+.. code-block:: text
+
+   VIA56_7_1_78_78 count=1712 rows=7 cols=1 M5 {120 522} M6 {46 522} V5 7 {24 32}
+   via6_7_120_1600_7_1_78_78 count=1712 rows=7 cols=1 M6 {54 500} M7 {32 522} V6 7 {32 32}
+   via7_8_120_1600_7_1_78_78 count=1712 rows=7 cols=1 M7 {32 500} M8 {54 1600} V7 7 {32 32}
+
+(sizes in nm). Of the 32 spare clusters, 21 stand in the strip beside the
+slices and leave their flop sites empty, so the top has 22 spare flops in 11
+clusters of the south block, which took the nearest of 50 ungated leaves,
+the farthest 43.6 um from its leaf driver. ``scripts/spare_check`` passed on
+T37's placement (1.002% of the cell area) and refused each of its five bad
+copies, the new one with ``FAIL names: spare_11_8 is a flop in the strip
+beside the slices, which holds no register``. On the slice's placement the
+strip case is not made, since the slice has no strip, and the other four
+were refused.
+
+T38, the top on S29 (stopped at detailed route)
+-----------------------------------------------
+
+T38 started the top on S29's views with 12 threads and reached global route
+in 17 minutes with no overflow (M7 0.47%, M5 10.41%). The tree stage hung
+the 22 spare flops on the nearest of 49 ungated leaves (the farthest 43.8 um
+away) and padded the spine's registers from 292.8 ps to 477.9 ps against the
+slices' 449.3 ps. It was stopped at the start of detailed route, since the
+slice's ECO stage changes its views and the top is laid out again on them.
