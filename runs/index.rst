@@ -845,6 +845,39 @@ hold is not meaningful. Area is standard-cell area without macros.
      - 
      - 
      - :doc:`reset_repair`
+   * - S29
+     - slice
+     - ``5ef3d2a``
+     - GDS: held round stopped with DRT-1231, route of every net (2,421 s); sign-off stopped after 22 checks, of which setup (-1.2 ps, one endpoint) and the emptied equiv pending row failed; every register proved, clocks passed
+     - -1.2
+     - -1.2
+     - +10.5 (FF)
+     - 0
+     - not run
+     - 
+     - :doc:`reset_repair`
+   * - T37
+     - top
+     - ``5bb9b93`` (trial, on the placed slice's views)
+     - tree stage, stopped for the placed views' missing insertion file; 7-row stacks within M6's width, 21 of 32 spare clusters without flops in the strip, spare check and its five bad copies as expected
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`reset_repair`
+   * - T38
+     - top
+     - ``5ef3d2a`` on S29
+     - global route with no overflow (M7 0.47%); stopped at detailed route for the slice's ECO
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`reset_repair`
    * - M1
      - both
      - ``e4d5e31``
