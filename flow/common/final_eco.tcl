@@ -63,10 +63,13 @@ foreach inst [$block getInsts] {
 }
 
 # the slew and setup misses that the route of every net leaves on its extracted wires (T36: 12 pins, up to 431 ps
-# of slew at SS; S29: one endpoint 1.2 ps short at SS in sign-off, where the final stage's estimate had +15.0 ps)
+# of slew at SS; S29: one endpoint 1.2 ps short at SS in sign-off, where the final stage's estimate had +15.0 ps);
+# these wires read as sign-off reads them (-1.20 ps on S29's path in both), so the margins only cover the changed
+# nets' new wires, and S29E's 30% slew margin put 84 buffers on nets that sign-off passed, which broke the cell
+# area and power goals; the setup margin is release 2.0's goal of +10 ps
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -setup_margin 5 -skip_pin_swap -verbose
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -skip_pin_swap -verbose
 
 # legalization moves only the cells that the repair added or resized
 set changed {}
