@@ -1,5 +1,5 @@
-Main reset repair and the spine's grid without M7 (S26 to S29, T35 to T38)
-=========================================================================
+Main reset repair and the spine's grid without M7 (S26 to S29F, T35 to T39)
+==========================================================================
 
 Three faults of release 1.1's top were mended in one layout: a ring write
 that the main side had finished was answered with an error when ``rst_n``
@@ -364,3 +364,52 @@ the 22 spare flops on the nearest of 49 ungated leaves (the farthest 43.8 um
 away) and padded the spine's registers from 292.8 ps to 477.9 ps against the
 slices' 449.3 ps. It was stopped at the start of detailed route, since the
 slice's ECO stage changes its views and the top is laid out again on them.
+
+S29E, the slice's ECO
+---------------------
+
+The ECO stage (``flow/common/final_eco.tcl`` at ``b0824e7``) ran on S29's
+route of every net with 8 threads. On the extracted wires it found 49 nets
+over 70% of the slew limit, since its slew margin was 30%, and the one
+setup endpoint:
+
+.. code-block:: text
+
+   worst slack max -1.20
+   [INFO RSZ-0034] Found 49 slew violations.
+   [INFO RSZ-0038] Inserted 84 buffers in 44 nets.
+   [INFO RSZ-0094] Found 2 endpoints with setup violations.
+   [INFO FLW-1042] the ECO added or changed 91 cells
+   [INFO FLW-1043] 141 nets to route
+   [INFO DRT-0199]   Number of violations = 1075.   (then 169, 139, 1 and 0)
+
+The incremental route ended clean with no DRT-1231, and the ECO read +6.73 ps
+of setup and +10.31 ps of hold on the extracted result. The views were
+written again from it. Its first sign-off was stopped after 18 checks to
+remove the slice's ``equiv`` pending row, which had nothing under it, and a
+second, with ``--record``, passed every check but one:
+
+.. code-block:: text
+
+   SIGNOFF FAIL iopmp_slice (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail cell_power_mw: 3.4612 (at most 3.428)
+   fail cell_area_um2: 2565.7 (at most 2564.2)
+   fail setup_slack_ns: 0.006735 (at least 0.01)
+
+Setup was +6.7 ps and hold +10.3 ps, and ``drc`` (36 of 176 windows),
+``equiv``, ``clocks``, ``electrical``, ``mutants`` and ``ir`` passed. Only
+release 2.0's goals failed. The 84 buffers for nets that sign-off had
+passed cost about 11 um2 of cell area and the area goal, and the 5 ps setup
+margin left the setup goal of +10 ps unmet. S26, with its spare flops on
+leaves, had 3.378 mW of cell power, so some of the 0.08 mW more may also come
+from the spare flops on the ungated tree, which this run does not separate.
+The ECO's margins were then set to 10% for slew and capacitance and 10 ps for
+setup, since it reads the wires as sign-off does (S29F).
+
+T39, the top on S29E (stopped at detailed route)
+------------------------------------------------
+
+T39 started the top on S29E's views with 12 threads and reached global route
+with no overflow at the same figures as T38. Its detailed route was still
+in the router's first pass after 30 minutes when it was stopped, since the
+slice's ECO was run again and changes the views once more.
