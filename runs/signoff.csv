@@ -37,16 +37,16 @@ iopmp_eco,wire_length_um,603007
 iopmp_slice,bench_idle_latency_cycles,11
 iopmp_slice,bench_stages,4
 iopmp_slice,bench_throughput_pct,100
-iopmp_slice,cell_area_um2,2565.72
-iopmp_slice,cell_power_mw,3.46116
+iopmp_slice,cell_area_um2,2553.38
+iopmp_slice,cell_power_mw,3.4458
 iopmp_slice,core_area_um2,16079.5
 iopmp_slice,die_area_um2,16643.1
 iopmp_slice,excepted_endpoints,0
 iopmp_slice,exceptions,1
-iopmp_slice,hold_slack_ns,0.010313
+iopmp_slice,hold_slack_ns,0.010256
 iopmp_slice,period_ns,0.937
-iopmp_slice,power_mw,15.7408
-iopmp_slice,setup_slack_ns,0.006735
+iopmp_slice,power_mw,15.7254
+iopmp_slice,setup_slack_ns,0.011804
 iopmp_slice,synth_cells,22342
 iopmp_slice,timed_endpoints,6402
-iopmp_slice,wire_length_um,178362
+iopmp_slice,wire_length_um,178314
