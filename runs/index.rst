@@ -878,6 +878,39 @@ hold is not meaningful. Area is standard-cell area without macros.
      - 
      - 
      - :doc:`reset_repair`
+   * - S29E
+     - slice
+     - ``b0824e7`` on S29
+     - ECO: 84 slew buffers at a 30% margin, 2 setup buffers, 141 nets routed clean; sign-off 27 of 28, goals miss cell power 3.4612 mW, area 2,565.7 um2 and setup +6.7 ps
+     - +6.7
+     - 0
+     - +10.3 (FF)
+     - 
+     - 0 in 36 of 176 windows
+     - 2,565.7
+     - :doc:`reset_repair`
+   * - T39
+     - top
+     - ``b0824e7`` on S29E
+     - global route with no overflow; stopped in detailed route's first pass for the slice's second ECO
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`reset_repair`
+   * - S29F
+     - slice
+     - ``2e005d0`` on S29
+     - ECO: 6 cells resized, 21 nets routed clean; sign-off 27 of 28, goals miss cell power 3.4458 mW against 3.428
+     - +11.8
+     - 0
+     - +10.3 (FF)
+     - 
+     - 0 in 36 of 176 windows
+     - 2,553.4
+     - :doc:`reset_repair`
    * - M1
      - both
      - ``e4d5e31``

@@ -413,3 +413,38 @@ T39 started the top on S29E's views with 12 threads and reached global route
 with no overflow at the same figures as T38. Its detailed route was still
 in the router's first pass after 30 minutes when it was stopped, since the
 slice's ECO was run again and changes the views once more.
+
+S29F, the slice's ECO at 10% and 10 ps
+--------------------------------------
+
+The ECO stage ran again on S29's route of every net at ``2e005d0``, with 10%
+slew and capacitance margins and a 10 ps setup margin. It found no net over
+the slew margin and six setup endpoints, resized six cells (two up, four to
+a faster flavour) and routed 21 nets clean (198, 103, 102 and 0 violations)
+in about 14 minutes, for +11.8 ps of setup and +10.3 ps of hold on its
+extraction. Sign-off with ``--record`` passed every check but one:
+
+.. code-block:: text
+
+   SIGNOFF FAIL iopmp_slice (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail cell_power_mw: 3.4458 (at most 3.428)
+   figures: ... cell_area_um2=2553.4 power_mw=15.725 setup_slack_ns=0.011804 hold_slack_ns=0.010256 ... cell_power_mw=3.4458
+
+Every register was proved, ``clocks``, ``electrical``, ``drc`` (36 of 176
+windows), ``lvs``, ``mutants`` and ``ir`` passed, and setup and cell area
+now meet release 2.0's goals. Cell power is 0.018 mW over its goal. S26 had
+3.378 mW with its spare flops on leaves behind clock gates, and S27 3.4351
+with them on ungated leaves, so the spare flops on ungated clocks, which
+``equiv`` needs, cost about as much as the goal's margin. This run does not
+separate the tree builder's share from the flops' own clock pin power. The
+miss stands under ``iopmp_slice:goals``.
+
+Own checks on S29F: ``make scan-slice`` (one chain of 1,035 flops, 200 bits
+compared, 0 wrong; the cut chain refused), ``scripts/spare_check`` (passed;
+four bad copies refused, the strip case not made at the slice).
+
+No top was laid out on S29F, so the top's figures, its flat timing and its
+pending rows are still T36's. The top on main's flow with the 7-row stacks,
+no spare flops in the strip, ungated leaves for its spare flops and the ECO
+stage (T38, T39) reached global route with no overflow and was not routed
+to the end.
