@@ -23,6 +23,7 @@ four pair taps (red).
 | 1.0 | `62a823a` | first layout, signed off | slice S10, top T25 ([runs/make_signoff.rst](runs/make_signoff.rst)) | `make signoff` at `62a823a` |
 | 1.1 | `0927e90` | release 1.0 with the 4 KB page rule added by an ECO on the routed top, signed off; what integration holds | S12, T27, T27Q ([runs/page_eco.rst](runs/page_eco.rst)) | `make signoff` at `0927e90` |
 | 1.2 | `0ddfdc7` | release 1.1's function with the main reset repairs and the spine's grid without M7 straps, laid out again at both levels from main's flow, with spare cells; at GDS, not signed off | S26, T36 ([runs/reset_repair.rst](runs/reset_repair.rst)) | `make signoff` at `0ddfdc7` |
+| main | `2e005d0` | release 1.2's function on the mended flow; slice at GDS, 27 of 28 sign-off checks; top not laid out | S29F ([runs/reset_repair.rst](runs/reset_repair.rst)) | `make gds-slice` at `2e005d0` |
 | 2.0 | deferred | area and power recovery on a new base | trials and first builds S13 to S25, T28 to T34 ([runs/recovery.rst](runs/recovery.rst)) | |
 
 Release 1.2 mends three faults of release 1.1's top. A ring write that the
@@ -46,8 +47,7 @@ them.
 
 Release 1.2 is not signed off. Its slice, S26, reached GDS and views and
 passed 27 of its 28 sign-off checks (setup +14.5 ps at SS, hold +9.5 ps at
-FF, cell power 3.378 mW, IR drop 0.23%), with its figures in
-`runs/signoff.csv`. `equiv` left 12 of its 32 spare flops undecided, because
+FF, cell power 3.378 mW, IR drop 0.23%). `equiv` left 12 of its 32 spare flops undecided, because
 each spare flop takes the nearest leaf that clocks a flop, through clock
 gates as well. Its scan shift, spare check, four-state start-up check and
 formal proofs pass. The top, T36, reached GDS at `0ddfdc7`, whose final stage
@@ -65,12 +65,26 @@ insertion and spread the clock over 241.5 ps, pair 3's slice inputs arrive
 up to 116.7 ps past the slice's budget, and flat setup (+3.4 ps) and hold
 (+2.9 ps) miss release 2.0's goals. Each miss stands in `signoff/pending` with its figure and
 cause, and [runs/reset_repair.rst](runs/reset_repair.rst) gives the runs.
-The top's ECO stage (`flow/iopmp/final_eco.tcl`) for the spare clocks and
-the slew misses stopped in its one run (T36E) with DRT-1231 in the router's
-third pass, and no database came of it. The trials S27
-and S28 show the fix for the spare flops behind gates: left on the root net
-through the tree stage, the slice's spare flops are proved and its clocks
-pass, which needs both levels laid out again.
+The top's ECO stage for the spare clocks and the slew misses stopped in its
+one run (T36E) with DRT-1231 in the router's third pass, and no database
+came of it. `runs/signoff.csv` holds T36's top figures.
+
+Main's flow after `0ddfdc7` mends these causes, and its slice is laid out
+but its top is not. The slice's spare flops stay on the clock net through
+the tree stage, so the tree builder puts them on the ungated tree, and a
+held round of the final stage that the router stops falls back to the route
+of every net. An ECO stage at both levels (`flow/common/final_eco.tcl`)
+repairs slew and setup on the extracted wires of that route. S29F, main's
+slice at `2e005d0`, passed 27 of its 28 sign-off checks, every register
+proved: setup +11.8 ps at SS, hold +10.3 ps at FF, cell area 2,553.4 um2. It
+misses only release 2.0's cell power goal, 3.4458 mW against 3.428, and its
+figures are in `runs/signoff.csv`. Its scan shift and spare check pass. At
+the top, pdngen now builds the spine's M5-to-M8 stacks with at most 7 rows
+(0.50 um M6 landings on trial T37's floorplan), the strip beside the slices
+holds no spare flop, and the top's 22 spare flops take ungated leaves. Tops
+on S29 and S29E (T38, T39) reached global route with no overflow and were
+stopped in detailed route when the slice's ECO changed its views, so none of
+the top's fixes has been measured on a routed top.
 
 Figures in the table are release 1.1's, which integration holds: S10 and T25
 at `62a823a`, which release 1.1's clean rebuild (S12, T27) repeated and its
@@ -123,12 +137,13 @@ clones, with the page ECO (review rows E1 to E5).
 Open:
 
 - Release 1.2's top fails `drc`, `clocks`, `electrical`, `equiv`, `levels`
-  and `goals`, and flat timing fails 14 items (`signoff/pending`); the
-  top's ECO stage for the spare clocks and slew stopped with DRT-1231, and
-  no hand-off views of release 1.2 are made.
-- The spare flops behind clock gates at both levels: S28 shows the fix at
-  the slice, and the top needs its own, since its spare flops on the root
-  net deepened the ungated tree in an earlier trial.
+  and `goals`, and flat timing fails 14 items (`signoff/pending`), and no
+  hand-off views of release 1.2 are made.
+- The top on main's flow, on S29F, is to be laid out, signed off and timed
+  flat; its fixes for the grid, the spare flops and slew are unmeasured on
+  a routed top.
+- Main's slice (S29F) misses release 2.0's cell power goal by 0.018 mW
+  (`iopmp_slice:goals`).
 - Release 1.2's outlines are 0.432 um narrower than release 1.1's at the
   slice and 0.864 um at the top.
 - Release 2.0 is deferred. Its goals stay in both sign-off configurations
