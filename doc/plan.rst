@@ -980,8 +980,9 @@ held (``flow/common/final_repair.tcl``, ``final_route.tcl``,
   its own wire, which the router does not report and which make most of the
   check's markers in any routed database.
 - At most four rounds run. A round that leaves no fewer markers than the
-  round before stops them. Where markers remain, every net is routed again
-  from the repaired placement, which is the fallback.
+  round before stops them. Where markers remain, or the router stops a
+  round (DRT-1231 on a pin without access), every net is routed again from
+  the repaired placement, which is the fallback.
 - ``final_route.txt`` in the level's results records the repair's cells and
   nets, each round's nets, router time, held nets that the router changed
   and markers, the method that ran
@@ -992,9 +993,11 @@ The top holds no rounds and routes every net again after its repair. A held
 round there spanned the whole die in every pass, with every held wire loaded
 (about 20 minutes a pass and 21 GB), and stopped with DRT-1231 on a pin of a
 net it was routing. Because the route of every net can lengthen nets that
-the repair had only estimated, the top then takes an ECO on the routed
-database (``flow/iopmp/final_eco.tcl``). Slew and capacitance are repaired
-on the extracted wires with a 30% slew margin, and only the nets that the
-ECO changed are routed again, on the router's incremental route. A net whose
-pin stops the router with DRT-1231 is routed again as well. Where the repair
-changes no cell, the routed database is filled unchanged.
+the repair had only estimated, both levels then take an ECO on the routed
+database (``flow/common/final_eco.tcl``). Slew and capacitance are repaired
+on the extracted wires with 10% margins and setup with a 10 ps margin, since
+those wires read as sign-off reads them. Only the nets that the ECO changed
+are routed again, on the router's incremental route, and a net whose pin
+stops the router with DRT-1231 is routed again as well. Where the repair
+changes no cell, the routed database is filled unchanged. The slice's views
+and GDS come from the ECO's database.
