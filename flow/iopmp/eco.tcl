@@ -1,7 +1,10 @@
 # margins in percent of the limits and in ps, for the extraction's distance from sign-off's and for the
 # placement estimate of a repaired net against its routed wire
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 40 -skip_pin_swap -verbose
+
+# removing a buffer merges its two nets' global routes, and on the routed top that merge stopped the repair with
+# GRT-0703 (no route segment at a pin), so buffers are kept, as in the slice's repair
+repair_timing -setup -setup_margin 40 -skip_pin_swap -skip_buffer_removal -verbose
 
 # the slice's view lets an input change as early as its own 15 ps hold margin allows, and T23 broke the slice's
 # 30 ps early budget by up to 3.5 ps at a 10 ps margin here; a hold uncertainty of 18 ps on the slices' clock
