@@ -124,18 +124,16 @@ if {[llength $changed]} {
   # routed again as well
   set_thread_count $::env(NUM_CORES)
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route.rpt -verbose 1} message]} {
+    # the error itself carries only its code and the piped log lags behind, so the router's messages are kept
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
       break
     }
-    # the error itself carries only its code, so the pin is read from the run's log
     set pin ""
-    set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).tmp.log
-    if {[file exists $log_file]} {
-      set log [open $log_file]
-      foreach line [split [read $log] "\n"] {
-        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
-      }
-      close $log
+    foreach line [split $output "\n"] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
     }
     if {$attempt == 3 || $message ne "DRT-1231" || $pin eq ""} {
       utl::error FLW 1044 "ECO route stopped: $message"
