@@ -911,6 +911,17 @@ hold is not meaningful. Area is standard-cell area without macros.
      - 0 in 36 of 176 windows
      - 2,553.4
      - :doc:`reset_repair`
+   * - T40
+     - top
+     - ``70fe39c`` on S29F
+     - final stage (route of every net, 7,279 s, 0 violations); ECO route stopped by DRT-1231 and retried; sign-off partial: equiv, clocks, ir, lvs, routing pass, 5 slew pins over, drc unfinished
+     - +21.6
+     - 0
+     - +12.1 (FF)
+     - 0
+     - not finished
+     - 3,872.7
+     - :doc:`reset_repair`
    * - M1
      - both
      - ``e4d5e31``

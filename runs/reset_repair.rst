@@ -448,3 +448,83 @@ pending rows are still T36's. The top on main's flow with the 7-row stacks,
 no spare flops in the strip, ungated leaves for its spare flops and the ECO
 stage (T38, T39) reached global route with no overflow and was not routed
 to the end.
+
+T40, the top on S29F
+--------------------
+
+T40 is the top from its synthesis on S29F's routed views, with main's flow
+at ``fd481e5`` and 12 threads. It reached global route with no overflow (M5
+10.41%, M7 0.47%). The tree stage held the 22 spare flops and the 8 slice
+clock pins out of the tree, then hung the spare flops on the nearest of 49
+ungated leaves (farthest 43.8 um from its driver), and padded the spine's
+registers to 477.9 ps against the slices' 449.7 ps. The detailed route took
+1 h 58 min and ended clean.
+
+The final stage's repair then stopped with GRT-0703 in its first setup move:
+
+.. code-block:: text
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: final_repair.tcl, 78 GRT-0703
+
+The repair tries to remove a buffer first, which merges the global routes
+of the buffer's two nets. The slice's repair already skips buffer removal,
+so the top's does too since ``70fe39c``. With that, the repair resized 53
+cells and added 104 slew buffers, 11 resizes for setup and 32 hold buffers
+(200 cells changed), and its extraction read +40.1 ps of setup and +10.0 ps
+of hold. The route of every net then took 7,279 s and left no violation.
+The flow's extraction after the fill read +21.6 ps of setup and +11.7 ps of
+hold.
+
+The ECO stage found 13 slew violations, added 12 buffers, resized one cell
+and found no setup endpoint, then stopped in its route of 25 nets:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_arbiter/issue_slot_data\[35\]$_DFF_P_/SE does not have access point
+   [ERROR FLW-1044] ECO route stopped: DRT-1231
+
+The stage routes the stopping pin's net again, but it read the pin from the
+run's log, which the piped output had not yet reached, so it found no pin
+and gave up at the first stop. It now keeps the router's messages with
+``utl::teeStringBegin`` and reads the pin from them.
+
+The top's sign-off (``signoff run signoff/iopmp.toml -j 8 --record``) ran on
+the final stage's database, before the ECO stage, since the GDS of that
+stage was in place. Every check that ended before the figures were taken
+passed, except two whose only failures are pending rows that T40 no longer
+needs and one open miss:
+
+.. code-block:: text
+
+   FAIL  equiv        6 of 7 items passed
+         fail pending/registers: nothing fails under the pending row iopmp:equiv:registers: remove the row
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 5 pins over; worst wire3721/A 0.3625 ns (at most 0.32), g_pair[3].u_broadcast/_217_/Y 0.352 ns (at most 0.32)
+   FAIL  clocks       16 of 17 items passed
+         fail pending/*: nothing fails under the pending row iopmp:clocks: remove the row
+
+Every register of the top is proved, spare flops included, and the clock
+tree meets its slew limit, so both rows are removed. The timing reports
+give +21.6 ps of setup at SS (``u_source_table`` rows from the main reset
+synchronizer) and +12.1 ps of hold at FF (ring inputs), against T36's +15.6
+and +2.9. ``slack``, ``corners``, ``parasitics``, ``power``, ``ir``, ``lvs``,
+``routing``, ``grid``, ``crossings``, ``bench``, ``gatesim``, ``coverage``,
+``sdc`` and ``constrained`` passed. ``drc`` (393 sampled windows),
+``mutants``, ``levels`` and ``goals`` had not ended when the figures were
+taken, so the run gave no SIGNOFF line and recorded nothing in
+``runs/signoff.csv``.
+
+Own checks on T40: ``scripts/cell_checks`` passed with its bad case refused
+(938 hold buffers, 2.00% of the top's 3,872.7 um2 of cells; flat 2.14%;
+channels 10.8 um), ``scripts/spare_check`` passed at both levels with the
+bad cases refused, and ``scripts/xcheck`` passed with its bad case refused.
+``make scan-top`` did not run, because it waits for the ECO stage. The
+slice's sign-off, run again on S29F beside the top, gave the same result as
+before (27 passed, open: goals).
+
+The ECO stage's second attempt, with the pin's net routed again, was still
+running when the figures were taken, so T40E has no database, and the
+slew misses stay under ``iopmp:electrical``. Flat timing on T40 with S29F
+was started on the sign-off's parasitics and had not ended either, so the
+flat figures stay T36's.

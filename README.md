@@ -23,7 +23,7 @@ four pair taps (red).
 | 1.0 | `62a823a` | first layout, signed off | slice S10, top T25 ([runs/make_signoff.rst](runs/make_signoff.rst)) | `make signoff` at `62a823a` |
 | 1.1 | `0927e90` | release 1.0 with the 4 KB page rule added by an ECO on the routed top, signed off; what integration holds | S12, T27, T27Q ([runs/page_eco.rst](runs/page_eco.rst)) | `make signoff` at `0927e90` |
 | 1.2 | `0ddfdc7` | release 1.1's function with the main reset repairs and the spine's grid without M7 straps, laid out again at both levels from main's flow, with spare cells; at GDS, not signed off | S26, T36 ([runs/reset_repair.rst](runs/reset_repair.rst)) | `make signoff` at `0ddfdc7` |
-| main | `2e005d0` | release 1.2's function on the mended flow; slice at GDS, 27 of 28 sign-off checks; top not laid out | S29F ([runs/reset_repair.rst](runs/reset_repair.rst)) | `make gds-slice` at `2e005d0` |
+| main | `70fe39c` | release 1.2's function on the mended flow; slice at GDS, 27 of 28 sign-off checks; top routed, not signed off | S29F, T40 ([runs/reset_repair.rst](runs/reset_repair.rst)) | `make signoff` at `1edbb3f` |
 | 2.0 | deferred | area and power recovery on a new base | trials and first builds S13 to S25, T28 to T34 ([runs/recovery.rst](runs/recovery.rst)) | |
 
 Release 1.2 mends three faults of release 1.1's top. A ring write that the
@@ -69,22 +69,26 @@ The top's ECO stage for the spare clocks and the slew misses stopped in its
 one run (T36E) with DRT-1231 in the router's third pass, and no database
 came of it. `runs/signoff.csv` holds T36's top figures.
 
-Main's flow after `0ddfdc7` mends these causes, and its slice is laid out
-but its top is not. The slice's spare flops stay on the clock net through
-the tree stage, so the tree builder puts them on the ungated tree, and a
-held round of the final stage that the router stops falls back to the route
-of every net. An ECO stage at both levels (`flow/common/final_eco.tcl`)
-repairs slew and setup on the extracted wires of that route. S29F, main's
-slice at `2e005d0`, passed 27 of its 28 sign-off checks, every register
-proved: setup +11.8 ps at SS, hold +10.3 ps at FF, cell area 2,553.4 um2. It
-misses only release 2.0's cell power goal, 3.4458 mW against 3.428, and its
-figures are in `runs/signoff.csv`. Its scan shift and spare check pass. At
-the top, pdngen now builds the spine's M5-to-M8 stacks with at most 7 rows
-(0.50 um M6 landings on trial T37's floorplan), the strip beside the slices
-holds no spare flop, and the top's 22 spare flops take ungated leaves. Tops
-on S29 and S29E (T38, T39) reached global route with no overflow and were
-stopped in detailed route when the slice's ECO changed its views, so none of
-the top's fixes has been measured on a routed top.
+Main's flow after `0ddfdc7` mends these causes. The slice's spare flops
+stay on the clock net through the tree stage, so they take ungated leaves,
+and the top's spare flops take ungated leaves outside the strip beside the
+slices. pdngen builds the spine's M5-to-M8 stacks with at most 7 rows. A
+held round of the final stage that the router stops falls back to the
+route of every net, and an ECO stage at both levels
+(`flow/common/final_eco.tcl`) repairs slew and setup on the extracted wires
+and routes the changed nets. S29F, main's slice at `2e005d0`, passed 27 of
+its 28 sign-off checks, every register proved: setup +11.8 ps at SS, hold
++10.3 ps at FF, cell area 2,553.4 um2. It misses only release 2.0's cell
+power goal, 3.4458 mW against 3.428, and its figures are in
+`runs/signoff.csv`. T40, main's top on S29F at `70fe39c`, was routed clean
+and its sign-off, on the database before the ECO stage, had passed every
+check that ended: every register proved, clock slew within the limit, IR
+drop, LVS and routing, setup +21.6 ps at SS and hold +12.1 ps at FF, with
+938 hold buffers (2.00% of the top's cell area). Five pins stay over the
+slew limit at SS (worst 362.5 ps), which the ECO stage repairs, and its
+route, which the router stopped with DRT-1231, is retried since `1edbb3f`.
+DRC, mutants, the ECO's database and flat timing on T40 had not ended when
+these figures were taken, so the top is not signed off.
 
 Figures in the table are release 1.1's, which integration holds: S10 and T25
 at `62a823a`, which release 1.1's clean rebuild (S12, T27) repeated and its
@@ -139,9 +143,9 @@ Open:
 - Release 1.2's top fails `drc`, `clocks`, `electrical`, `equiv`, `levels`
   and `goals`, and flat timing fails 14 items (`signoff/pending`), and no
   hand-off views of release 1.2 are made.
-- The top on main's flow, on S29F, is to be laid out, signed off and timed
-  flat; its fixes for the grid, the spare flops and slew are unmeasured on
-  a routed top.
+- The top on main's flow, T40, is routed; its DRC, mutants, flat timing and
+  the ECO stage's database are not yet measured, and five pins are over the
+  slew limit at SS before that stage (`signoff/pending`).
 - Main's slice (S29F) misses release 2.0's cell power goal by 0.018 mW
   (`iopmp_slice:goals`).
 - Release 1.2's outlines are 0.432 um narrower than release 1.1's at the
