@@ -525,6 +525,23 @@ before (27 passed, open: goals).
 
 The ECO stage's second attempt, with the pin's net routed again, was still
 running when the figures were taken, so T40E has no database, and the
-slew misses stay under ``iopmp:electrical``. Flat timing on T40 with S29F
-was started on the sign-off's parasitics and had not ended either, so the
-flat figures stay T36's.
+slew misses stay under ``iopmp:electrical``.
+
+``scripts/flat_timing`` on T40 (before its ECO stage) with S29F, goals
++10 ps and +5 ps, failed with 5 misses against T36's 14. Every clock target
+is met, and the misses are pair 3's slice inputs and the setup goal:
+
+.. code-block:: text
+
+   clock func SS: clk insertion 563.2 ps, margin 31.8 to 595; spread 88.5 ps, margin 11.5 to 100; across the slices 88.5 ps, margin 11.5 to 100; inside a slice 78.9 ps, margin 1.1 to 80
+   port budgets func SS: latest arrival margin -22.2 ps at u_slice_7/check_last[3], latest departure margin 3.6 ps at u_slice_7/result_lanes[7]
+   clock func FF: clk insertion 369.4 ps, margin 225.6 to 595; spread 87.1 ps, margin 12.9 to 100; across the slices 48.6 ps, margin 51.4 to 100; inside a slice 39.5 ps, margin 40.5 to 80
+   port budgets func FF: earliest arrival margin 2.0 ps at u_slice_0/check_first[1], earliest departure margin 40.6 ps at u_slice_1/result_lanes[9]
+   MISS func SS: worst setup slack 5.4 ps is under the goal of +10.0 ps
+   MISS func SS: u_slice_7/check_last[3] gives latest 652.2 ps against the slice's budget of 630.0 ps, 22.2 ps over
+
+The other three budget misses are ``u_slice_6/check_last[3]`` (20.5 ps),
+``u_slice_6/entry_data[36]`` (20.1 ps) and ``u_slice_7/entry_data[36]``
+(18.4 ps). Flat hold is +10.3 ps at FF, and the worst flat setup path ends
+at ``u_slice_6/u_input/u_entry_gate/u_icg/ENA``. The bad case of the
+script was not run on T40.

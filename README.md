@@ -87,7 +87,10 @@ drop, LVS and routing, setup +21.6 ps at SS and hold +12.1 ps at FF, with
 938 hold buffers (2.00% of the top's cell area). Five pins stay over the
 slew limit at SS (worst 362.5 ps), which the ECO stage repairs, and its
 route, which the router stopped with DRT-1231, is retried since `1edbb3f`.
-DRC, mutants, the ECO's database and flat timing on T40 had not ended when
+Flat timing on T40 with S29F meets every clock target (insertion 563.2 ps,
+spread 88.5 ps across both levels, 78.9 ps inside a slice) and misses pair
+3's slice input budget by up to 22.2 ps and the flat setup goal (+5.4 ps
+against +10). DRC, mutants and the ECO's database on T40 had not ended when
 these figures were taken, so the top is not signed off.
 
 Figures in the table are release 1.1's, which integration holds: S10 and T25
@@ -143,9 +146,10 @@ Open:
 - Release 1.2's top fails `drc`, `clocks`, `electrical`, `equiv`, `levels`
   and `goals`, and flat timing fails 14 items (`signoff/pending`), and no
   hand-off views of release 1.2 are made.
-- The top on main's flow, T40, is routed; its DRC, mutants, flat timing and
-  the ECO stage's database are not yet measured, and five pins are over the
-  slew limit at SS before that stage (`signoff/pending`).
+- The top on main's flow, T40, is routed; its DRC, mutants and the ECO
+  stage's database are not yet measured, five pins are over the slew limit
+  at SS before that stage, and flat timing misses pair 3's slice input
+  budget by up to 22.2 ps (`signoff/pending`).
 - Main's slice (S29F) misses release 2.0's cell power goal by 0.018 mW
   (`iopmp_slice:goals`).
 - Release 1.2's outlines are 0.432 um narrower than release 1.1's at the
